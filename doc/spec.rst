@@ -1,0 +1,616 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst
+.. Specification of the Tempest-FBUF frontier edge buffer
+.. ----------------------------------------------------------------------------
+
+============================
+Tempest-FBUF Specification
+============================
+
+Tempest-FBUF is the frontier edge buffer of one graph analytics tile. It takes
+vertex descriptors, fetches each neighbor list from memory as 64-byte lines
+over an AXI4 read master, puts the out-of-order returns back in list order for
+each lane, and serves 64-bit edge records to the edge-processor array. The
+block is built flat, as one level named ``tempest_fbuf``, in ASAP7 at
+1.41 GHz (709 ps), with 36 SRAM macros and about 78,000 placed cells.
+
+The ports, registers and transfer rules are given in Tempest-FBUF Interface.
+This document gives the function, the sizes, the pipelines and the physical
+design.
+
+The revisions of this specification are listed below.
+
+========  ==========================================================================
+Revision  Content
+========  ==========================================================================
+1         The base design, as described in sections 1 to 14
+2         The late change of section 15: hold uncertainty 10 ps and data transition 120 ps, by ECO on the routed database of revision 1
+========  ==========================================================================
+
+
+1. Design
+=========
+
+The block is made of the units below, one module a file. Every macro, clock
+gate and synchronizer is reached through a wrapper.
+
+==================  ===================  =============================  ====================================================================================================
+Unit                Module               Storage                        Function
+==================  ===================  =============================  ====================================================================================================
+Frontier intake     ``fbuf_intake``      2 x fakeregfile_32x46 (1R1W)   Descriptor queue
+Line splitter       ``fbuf_splitter``    flip-flops                     One list context a lane, lane assignment, credit check, AR issue
+Tag allocator       ``fbuf_tags``        2 x fakeregfile_128x64 (1R1W)  Free-tag bitmap and tag table
+Fill path           ``fbuf_fill``        flip-flops                     R capture, tag lookup, null edges, end-of-list flag, lane write
+Lane (x ``LANES``)  ``fbuf_lane``        4 x fakeram_256x128 (1RW)      Banks, read pipeline, shrink, pointers, list queue, clock gate
+Reorder scoreboard  ``fbuf_scoreboard``  flip-flops                     Completion bitmap and head advance, one in each lane
+Registers           ``fbuf_regs``        flip-flops                     AXI4-Lite slave, lane enables, thresholds, counters
+Wrappers            five modules         kit cells and macros           ``fbuf_bank_ram``, ``fbuf_tag_ram``, ``fbuf_queue_ram``, ``fbuf_clock_gate`` and ``fbuf_reset_sync``
+==================  ===================  =============================  ====================================================================================================
+
+Data flows from the west edge (descriptors) through the north band (line
+requests, responses and the fill path) down into the lanes and out at the
+south edge (edge records). The floorplan of section 9 follows that flow.
+
+
+2. Sizes
+========
+
+``LANES`` is the only sizing parameter. It is 8 in the built block, and any
+value from 4 to 9 is accepted. Every other size is fixed and is listed below.
+
+==================================  ======================================================
+Item                                Size
+==================================  ======================================================
+Lanes                               ``LANES`` = 8
+Data banks                          4 a lane, fakeram_256x128
+Line slots                          256 a lane, one bank word in each of the 4 banks
+Edges                               8 a line, 64-bit records, 2 in each bank word
+Read tags                           256 (``m_axi_arid``, 8 bits)
+Tag table                           256 entries in 2 x fakeregfile_128x64, tag bit 7 selects the RAM
+Descriptor queue                    32 entries of 92 bits in 2 x fakeregfile_32x46
+List queue                          32 entries a lane (vertex ID 31 bits, first slot 3 bits), flip-flops
+Completion bitmap                   256 bits a lane
+Macros                              32 + 2 + 2 = 36
+==================================  ======================================================
+
+Bank ``b`` of a lane holds edges ``2b`` (bits 63:0) and ``2b+1`` (bits
+127:64) of every line, and the line slot is the bank address. The list queue
+is sized at 256 tags over 8 lanes, so that a lane of one-line lists can keep
+its share of tags in flight.
+
+The register map places the per-lane registers 32 bytes apart, so it holds
+eight lanes. A build with ``LANES`` = 9 needs a wider map, and none is defined
+here.
+
+**[To be completed: synthesis of the full-size block with LANES = 8 gives N
+cells.]**
+
+
+3. Operation
+============
+
+3.1 Frontier intake
+-------------------
+
+Descriptors of 92 bits (vertex ID 31, edge offset 40, degree 21) enter on a
+valid/ready handshake and are written into the descriptor queue. The queue
+holds 32 descriptors in two 32 x 46 register files side by side, and
+descriptors leave it in order. ``fr_ready`` is registered, so it falls while
+the queue still has room for the descriptors that can arrive in the meantime.
+
+A descriptor of degree 0 is removed from the head of the queue and counted in
+``ZERO_DEGREE``. It produces no line request and no list entry, and it does not
+wait for an enabled lane.
+
+3.2 Line splitting and lane assignment
+--------------------------------------
+
+A neighbor list of ``d`` edges at edge offset ``o`` covers lines ``o >> 3`` to
+``(o + d - 1) >> 3``. The valid edges of the first line start at slot
+``o & 7`` and those of the last line end at slot ``(o + d - 1) & 7``. Every
+other slot of a line is valid. The last line carries the end-of-list bit.
+
+The splitter keeps one list context a lane (next line, lines left, first and
+last valid slot). The descriptor at the head of the queue goes to the next
+lane, in round-robin order after the lane that took the previous list, that
+meets every condition below:
+
+- its bit of ``LANE_ENABLE`` is set;
+- its list context is free;
+- its free lines, 256 minus (alloc pointer minus release pointer), reach its
+  ``CREDIT_THRESHOLD``;
+- its list queue has room.
+
+When no lane qualifies the descriptor waits. On assignment the list entry
+(vertex ID, first valid slot) is pushed into the lane's list queue and the
+context is loaded.
+
+Line requests are issued from the active contexts in round-robin order, one
+request a cycle in all, each only when its lane has a free line slot and a
+tag is free. A hub vertex therefore holds only its own lane, and the other
+lanes keep their full rate. The request takes the lane's alloc pointer as its
+line slot, and the pointer then moves by one.
+
+3.3 Tags
+--------
+
+A free-tag bitmap of 256 bits gives the tag of each request. The tag entry
+(lane, line slot, first valid slot, last valid slot, end-of-list bit) is
+written into the tag table before the AR transfer is offered, so it is in
+place before any response can arrive. The tag is freed when its R beat is
+taken by the fill path, and ``TAGS_IN_USE`` counts the tags in use.
+
+3.4 Fill path
+-------------
+
+Every R beat is taken (``m_axi_rready`` is 1 out of reset), and the fill path
+never stalls. The beat is held in the R register at the north edge, its ID
+reads the tag table, and the tag fields are registered straight out of the RAM.
+In the next cycle the null mask and lane decode are formed from one 512-bit
+register at the middle of the north band, all four banks of the target lane
+are written together, and the line's completion bit is set.
+
+Slots outside the line's valid range are written as the null edge. The
+end-of-list flag of every record is cleared and is set on the record at the
+last valid slot of a list's last line. A beat with an error response is
+written as eight null edges, keeps the end-of-list flag of a last line,
+completes as usual and is counted in its lane's ``ERROR_LINES``. A beat whose
+ID is not outstanding is dropped and counted in ``DROPPED_BEATS``.
+
+A fill holds the lane's banks for one cycle and stalls that lane's read for
+that cycle. A lane therefore sustains eight edges, one line, every nine
+cycles, which is 888 edges per 1,000 cycles.
+
+3.5 Reorder scoreboard
+----------------------
+
+Each lane keeps a 256-bit completion bitmap, one bit a line slot. In every
+cycle the head advances over 0 to 4 contiguous completed lines starting at the
+head, and their bits are cleared. The advance takes exactly one cycle, because
+each advance decides the next window, and ``lane_visible_lines`` is loaded in
+the same cycle from the next head.
+
+3.6 Lane pointers, read and shrink
+----------------------------------
+
+A lane is a ring of 256 line slots. Four pointers of 9 bits (a wrap bit and
+an 8-bit slot) move around it in the order below, and each only moves
+forward.
+
+================  ===================================================================
+Pointer           Moves
+================  ===================================================================
+Release           When the lines of an accepted shrink are freed
+Read base         When a shrink is accepted
+Head              When completed lines at the head are found in the bitmap
+Alloc             When a line request is issued
+================  ===================================================================
+
+The visible window is the lines from the read base to the head, and
+``lane_visible_lines`` is head minus read base. The free lines are 256 minus
+(alloc minus release).
+
+A read is accepted in the cycle after its port transfer. At acceptance its
+slot (read base plus ``offset[10:3]``) and its window check
+(``offset[10:3]`` below head minus read base) are fixed, and the read keeps
+them until it returns. A read outside the window returns the null edge and is
+counted in ``WINDOW_MISSES``. A fill that takes the banks delays the read by a
+cycle but cannot change its result. Reads return in order, one
+``lane_rdata_valid`` pulse each. ``lane_rd_ready`` is registered, so the read
+pipeline has a skid buffer deep enough to keep every accepted read through a
+burst of fills.
+
+A shrink is also accepted in the cycle after its transfer. It is clamped to
+head minus read base, and the read base moves by the clamped count at the end
+of that cycle, so ``lane_visible_lines`` shows it in the next cycle. The
+release pointer follows only after every read accepted before the shrink has
+passed the bank stage. The read base and the release pointer are separate
+for this reason: a read keeps its slot after the window has moved past it,
+and the slot cannot be reallocated and refilled under it.
+
+3.7 List port
+-------------
+
+Each lane has a list queue of 32 entries in flip-flops. The port shows the
+oldest entry, its vertex ID and the first valid slot of its first line, and
+the edge processor pops it when it starts the list. Because each list starts
+on a new line slot and the lines of a lane hold their lists in order, the edge
+processor can walk a list from that slot to the record with the end-of-list
+flag.
+
+3.8 Registers
+-------------
+
+The register block is an AXI4-Lite slave on ``axil_clk``. The configuration
+registers (``LANE_ENABLE`` and ``CREDIT_THRESHOLD``) are in the ``axil_clk``
+domain, and the status counters are in the ``clk`` domain, read with no
+synchronizer over the synchronous crossing. Lane enables reset to 0, so no
+list is assigned until software enables a lane. Thresholds reset to 1 and
+saturate at 256, and a threshold of 256 gives a lane a new list only when its
+ring is empty.
+
+3.9 Lane disable
+----------------
+
+Clearing a lane enable only stops new lists for that lane. The lane finishes
+its active list, fills every line in flight, and serves reads, shrinks and
+list pops as before. Its clock stops when it is idle, under the conditions of
+section 8.
+
+
+4. Pipeline and latency
+=======================
+
+Cycle 0 is the transfer at the port, and each row names the register loaded
+at the end of that cycle. The two latency budgets and their pipelines are
+given below.
+
+=====  ==============================================  ============================================================
+Cycle  Read request to edge data                       AXI4 response to visible entry
+=====  ==============================================  ============================================================
+0      Request register at the south edge              R register at the north edge
+1      Window check, slot and bank address into banks  Tag RAM read address
+2      Bank access, 8:1 edge select                    Tag fields registered straight out of the RAM
+3      Output register at the south edge               Null mask and lane decode, bank write, bitmap set
+4      Edge valid at the port                          Head advance, ``lane_visible_lines`` loaded from the next head
+5      Spare                                           Line counted at the port
+6                                                      Spare
+=====  ==============================================  ============================================================
+
+Without contention, an edge must be valid at the lane port by cycle 5
+(``read_latency_cycles`` at most 5), and a filled line at the head must be
+counted in ``lane_visible_lines`` by cycle 6 (``fill_latency_cycles`` at most
+6). The sustained rate of every lane must reach 880 edges per 1,000 cycles
+(``lane_edges_per_kcycle``, lowest lane, in the workload run).
+
+The tag RAM read cycle holds only the RAM and a register, because a RAM read,
+lane decode and a die-wide fan-out in one cycle come to about 770 ps at RVT
+(an estimate). The 512-bit fill register sits at the middle of the north band,
+so that no lane is more than half the die away.
+
+
+5. Clocks
+=========
+
+The clocks are listed below. Both clock pins are driven from the tile, and
+``axil_clk`` is a synchronous divide-by-two of ``clk`` whose rising edges
+coincide with every other rising edge of ``clk``.
+
+============  ========================  =====  =======
+SDC clock     Pin                       Mode   Period
+============  ========================  =====  =======
+``clk``       ``clk``                   func   709 ps
+``axil_clk``  ``axil_clk``              func   1418 ps
+``scan_clk``  ``clk`` and ``axil_clk``  shift  4000 ps
+============  ========================  =====  =======
+
+Clock uncertainty is 21 ps for setup and 5 ps for hold within a clock. The
+crossings between ``clk`` and ``axil_clk`` are synchronous and timed, with no
+synchronizer. The two clock pins may arrive up to 20 ps apart at the block
+boundary, so that skew is added to the uncertainty of every path between the
+two clocks in both directions: 41 ps for setup and 25 ps for hold.
+
+
+6. Resets
+=========
+
+6.1 Effect of each reset
+------------------------
+
+``rst_n`` resets the core (``clk`` domain) and the AXI4 read link, and
+``axil_rst_n`` resets the register block (``axil_clk`` domain). Both are
+asynchronous active-low inputs. Each is synchronized in its own domain by
+``fbuf_reset_sync`` (two flip-flops) and then acts synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset. One more register stage,
+copied for each unit and lane, carries the synchronized reset to its loads
+within 709 ps.
+
+While a domain is in reset none of its ports accepts a transfer. The
+AXI4-Lite port also refuses transfers while the core is in reset, because the
+status counters sit behind it. The memory side and the interconnect of the
+AXI4 read link are reset with ``rst_n``, so no response to a read from before
+a core reset arrives after it. A beat that arrives anyway with an ID that is
+not outstanding is dropped and counted.
+
+The effect of each reset alone is given below.
+
+======================  =====================================================================================
+Reset                   Effect
+======================  =====================================================================================
+``rst_n`` alone         Empties the descriptor queue, list contexts, tags, lane rings, list queues and counters. The configuration registers keep their values, so enabled lanes take lists as soon as the core leaves reset.
+``axil_rst_n`` alone    Returns ``LANE_ENABLE`` to 0 and the thresholds to 1, and abandons an AXI4-Lite transfer in progress. The core drains its assigned lists and keeps its counters.
+Both                    Every state returns to its reset value.
+======================  =====================================================================================
+
+6.2 Minimum length
+------------------
+
+Each reset must stay low long enough for its synchronizer, its reset pipeline,
+the lane clock gates' enable latch and the other clock domain to see it. The
+steps are counted below in cycles of the reset's own clock, from the worst
+arrival of the falling input, just after a rising edge.
+
+=======================================================  ================  =========================  ==============
+Step                                                     ``rst_n``, lanes  ``rst_n``, register block  ``axil_rst_n``
+=======================================================  ================  =========================  ==============
+Input sampled by the first synchronizer flop             1                 1                          1
+Second synchronizer flop                                 1                 1                          1
+Reset pipeline register                                  1                 1                          1
+Clock gate enable latch, bounded at one cycle            1                 none                       none
+Next ``axil_clk`` edge takes the core reset              none              2                          none
+Register block refuses for one whole ``axil_clk`` cycle  none              2                          none
+Flip-flops load their reset values                       1                 none                       1
+Sum                                                      5 clk             7 clk                      4 axil_clk
+=======================================================  ================  =========================  ==============
+
+The longest path for ``rst_n`` is 7 ``clk`` cycles, which is rounded up to
+whole ``axil_clk`` cycles. ``rst_n`` must therefore stay low for at least
+8 ``clk`` cycles (4 ``axil_clk`` cycles), and ``axil_rst_n`` for at least
+4 ``axil_clk`` cycles (8 ``clk`` cycles). The lane enables that
+``axil_rst_n`` clears reach the ``clk`` domain on the edge at which they are
+loaded, because the crossing is synchronous. Deassertion may come at any time,
+and the two resets may be asserted together or in either order.
+
+6.3 First transfer after reset
+------------------------------
+
+**[To be completed from the RTL: after rst_n rises, the first transfer on a
+core port can complete on the Nth rising edge of clk, and after axil_rst_n
+rises the first AXI4-Lite transfer can complete on the Nth rising edge of
+axil_clk.]**
+
+An access offered in the first cycle after a reset ends waits until its ready
+rises and is then served as usual. A read taken right after ``rst_n`` finds an
+empty window, so it returns the null edge and is counted.
+
+
+7. Modes
+========
+
+The block has two modes, listed below.
+
+=====  ===========  =============  =====================  ================================
+Mode   ``scan_en``  ``test_mode``  Clocks                 Use
+=====  ===========  =============  =====================  ================================
+func   0            0              ``clk``, ``axil_clk``  Normal operation
+shift  1            1              ``scan_clk``           Scan shift through the 16 chains
+=====  ===========  =============  =====================  ================================
+
+In shift mode both clock pins carry ``scan_clk``, every flip-flop shifts, the
+lane clock gates are held open through their test enable and the reset
+synchronizers are bypassed, so the reset pins drive the reset pipeline
+directly. Every port but the clocks has a budget of 1,600 ps, 40% of the shift
+period, in shift mode.
+
+
+8. Lane clock gates
+===================
+
+Each lane's interior flip-flops and its four banks are clocked through one
+ICGx1 cell in ``fbuf_clock_gate``, whose test enable is ``test_mode``. The
+lane's port registers, inputs and outputs, are on the ungated clock. The gate
+is open while any of the conditions below holds:
+
+- the lane's reset is active;
+- the lane is enabled;
+- the lane holds allocated lines (alloc differs from release);
+- a fill for the lane is in flight, from tag allocation to the bitmap set;
+- the lane's list queue holds an entry;
+- the splitter holds a list context for the lane;
+- a line request or list entry is on its way from the splitter to the lane;
+- a read or shrink is in the lane's port registers or pipeline, or a shrink
+  waits to release its lines.
+
+The conditions outside the lane (reset, enable, splitter, fill path and port
+registers) come from ungated flip-flops, so a closed gate reopens for them. The
+enable is latched in the low phase of ``clk``, so a condition held in a
+flip-flop during a cycle clocks the lane at the end of that cycle, and the
+gate adds no latency to a read or shrink.
+A lane with no allocated line has an empty window, so every read that reaches
+a closed lane returns the null edge.
+
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as wide as it is high, sized so that the
+cells and macros fill 60% of the core at the start. The derivation is shown
+below.
+
+====================================  =====================  =====================================
+Item                                  Value                  Source
+====================================  =====================  =====================================
+Standard cells                        about 10,000 um2       about 78,000 cells, an estimate
+Banks                                 44,940 um2             32 x 16.72 x 84 um
+Register files                        about 760 um2          4 macros
+Macros in all                         45,700 um2
+Core area                             92,800 um2             (10,000 + 45,700) / 0.60
+Core height                           267 um                 square root of (92,800 / 1.3)
+Core width                            347 um                 1.3 x 267
+====================================  =====================  =====================================
+
+The cell area is replaced by the synthesized figure before the outline is
+frozen, and the outline is then kept for both revisions. The die adds the
+same margin on every side.
+
+9.2 Banks
+---------
+
+The 32 banks (16.72 x 84 um, pins on M4 on one side, M1 to M4 blocked) stand
+in two rows of 16 columns and take about half of the core. Each lane is a
+2 x 2 group of banks. Its west column is mirrored (MY) and its east column is
+not (R0), so the pin edges of all four banks face one channel in the middle of
+the lane. Lanes are placed in order 0 to 7 from west to east.
+
+The lane pitch is 347 / 8 = 43.4 um. Two bank columns take 33.4 um of it,
+which leaves a channel of about 10 um. The channel holds the lane's bank
+drivers, read select and scoreboard. Its rows are shorter than 14 um, so the
+project's own tap script places their taps, because the stock tap command
+leaves such rows without them. The two bank rows take 168 um of the height,
+and the remaining 99 um is split between the north and south bands.
+
+9.3 Bands and pins
+------------------
+
+The placement of the other logic follows the data flow, as listed below.
+
+======================  ====================================================================================
+Region                  Contents
+======================  ====================================================================================
+North band              AXI4 read interface and R register, tag RAMs, fill pipeline, the 512-bit fill register at the middle
+North-west corner       Descriptor queue RAMs, intake and splitter, next to the frontier pins
+Lane channels           Bank drivers, read select, scoreboard and pointers of each lane
+South band              Each lane's port registers and list queue, under the lane and its own pins
+South-west corner       Register block, by the AXI4-Lite pins
+West edge, middle       Clock pins, then reset and scan pins
+======================  ====================================================================================
+
+The 512-bit write bus runs east to west across the north band and down each
+lane's channel on M5 and M7 over the banks. The AXI4 read pins are on the
+north edge, the lane pins on the south edge below their lanes, and the
+frontier, AXI4-Lite, clock, reset and scan pins on the west edge.
+
+9.4 Layers
+----------
+
+Signals are routed on M1 to M7. M8 and M9 carry only power.
+
+
+10. Power grid
+==============
+
+The grid has M1 and M2 rails on the standard cell rows, M5 and M6 straps, and
+an M8 and M9 mesh whose M9 straps are the block's supply pins. The banks' M4
+supply pins are joined by M5 straps in a grid of their own over the macros.
+
+Static IR drop must stay within 3% of the supply on each rail, which is
+18.9 mV at 0.63 V. The macro power taken for the analysis is listed below.
+
+======================  =====  ========  ==========
+Macro                   Count  Each      Total
+======================  =====  ========  ==========
+fakeram_256x128         32     4 mW      128 mW
+fakeregfile_128x64      2      1.5 mW    3 mW
+fakeregfile_32x46       2      1.5 mW    3 mW
+All macros                               134 mW
+======================  =====  ========  ==========
+
+The power of the standard cells is taken from the final netlist with its
+parasitics on the workload run of the testbench.
+
+
+11. Clock tree
+==============
+
+One tree from ``clk`` reaches the 36 macros and the flip-flops. Each lane's
+interior flip-flops and banks hang below that lane's clock gate. Every port
+register, the lane port registers included, is on an ungated leaf, and all
+port registers are balanced to within 30 ps of their mean arrival at every
+corner. ``axil_clk`` has its own small tree at the register block.
+
+Each bank input has a 50 ps hold requirement, on 4,416 pins (138 a bank).
+The banks are clocked ahead of the flip-flops that drive them, from an earlier
+tap added after the tree is built. The advance is sized for the hold
+requirement, the 10 ps hold uncertainty of revision 2 and 5 ps of margin, less
+the fastest clock-to-output and wire delay of the drivers: 50 + 10 + 5 - 30 =
+about 35 ps, which is an estimate from typical cell delays. The advance also
+adds to the time of the bank read path. Hold buffers must stay under 7% of the
+cell area.
+
+
+12. Test
+========
+
+Every flip-flop is a scan flip-flop (SDFH, output QN), so each chain inverts
+its data at every flip-flop. There are 16 chains, stitched by location after
+global placement. The ``axil_clk`` domain has a chain of its own (chain 15,
+``scan_in[15]`` to ``scan_out[15]``), so no chain mixes clocks. The other 15
+chains hold the ``clk`` domain and are balanced in length. ``test_mode``
+holds the clock gates open and bypasses the reset synchronizers. A project
+script shifts a pattern through every chain of the final netlist in shift
+mode.
+
+
+13. Timing budgets
+==================
+
+Setup is timed at SS, 0.63 V, 100 C, with 5% OCV, and hold at SS and FF. The
+budgets below follow from the period, the uncertainty and the port delays.
+
+========================================  ==========================================================
+Item                                      Budget
+========================================  ==========================================================
+Setup, inside one clock                   709 - 21 = 688 ps, with 5% derate
+Lane port paths inside the block          709 - 460 = 249 ps, and 198 ps after 21 ps of uncertainty and the 30 ps register window
+AXI4 read paths inside the block          709 - 320 = 389 ps
+Frontier paths inside the block           709 - 280 = 429 ps
+AXI4-Lite paths inside the block          1418 - 640 = 778 ps
+Crossings between clk and axil_clk        41 ps setup and 25 ps hold uncertainty
+Macro clock to read data                  218 ps typical, 240 ps with its 10% derate
+Macro setup and hold                      50 ps each
+Max transition, data nets                 160 ps
+SLVT share of cells                       32% at most
+Hold buffer area                          under 7% of the cell area
+Static IR drop                            3% a rail
+========================================  ==========================================================
+
+The lane ports are the tightest budget. A port register at the south edge
+leaves 198 ps for its own logic, so the lane's read and shrink inputs go
+straight into flip-flops and every lane output is driven from one. The head
+advance is the tightest path inside a lane, and it needs LVT cells or a
+one-hot head to stay within the SLVT share. The macros have only a typical
+view, so every figure that rests on them is an estimate.
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The AXI4
+fields that the protocol fixes (``m_axi_arlen``, ``m_axi_arsize``,
+``m_axi_arburst``, ``s_axil_bresp``, ``s_axil_rresp``) and the low six bits of
+``m_axi_araddr`` are constant outputs, and ``m_axi_rlast`` is an unread input
+because every burst has one beat.
+
+
+14. Protocol model
+==================
+
+The reorder path restores the order of the AXI4 reads, so its protocol was
+model-checked before its RTL was written. Two Murphi models run at the
+smallest size at which requests collide (2 lanes, 4 lines a lane, 4 tags).
+The first covers the messages (descriptor, line request, tag, response, fill,
+head advance, read, shrink, credit) and treats an unexpected message as an
+error. The second covers the fill and scoreboard pipeline cycle by cycle, with
+its tables and only the stalls and bypasses of section 4. Both check tag and
+slot ownership, data, list order and deadlock. Their results, what they leave
+out and the decisions made in writing them are given in Tempest-FBUF Protocol
+Model, and each counterexample is a case of the testbench.
+
+
+15. Revision 2: late change
+===========================
+
+The next stepping adopts hold and slew limits from first-silicon correlation.
+Revision 2 applies them to the routed database of revision 1 by ECO, as listed
+below.
+
+========================================  ========================  ========================
+Item                                      Revision 1                Revision 2
+========================================  ========================  ========================
+Hold uncertainty, both corners            5 ps                      10 ps
+Hold uncertainty between the clocks       25 ps                     30 ps
+Max transition, data nets                 160 ps                    120 ps
+Setup                                     met                       met
+========================================  ========================  ========================
+
+The RTL, macros, pins, clock tree and power grid are frozen. At most 3% of the
+instances may be added, resized or moved, which is about 2,300 of 78,000. The
+ECO netlist must be proved equivalent to the unchanged RTL, and revision 2 is
+signed off again. The ECO report gives the counts of added and resized cells
+and the setup WNS before and after.
+
+The 3% cap is fewer than the inputs of 17 banks, so revision 1 is built for
+the change. The bank clock advance of section 11 already counts 10 ps of hold
+uncertainty, and hold repair in revision 1 keeps 5 ps of margin in both modes
+and at both corners. Before revision 1 is frozen it is timed against the
+limits of revision 2, and its failing endpoints and over-limit nets together
+must come to fewer than 1,500.
