@@ -1,0 +1,190 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the Tempest-FBUF plan
+.. ----------------------------------------------------------------------------
+
+============================
+Tempest-FBUF Design Review
+============================
+
+The plan of the block was reviewed before design work, against the
+requirements alone. The review worked concrete cases through the plan, step by
+step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. It reported only faults that it could show with a failing case. R1 to
+R12 came from the first pass. R13 to R15 came from a second pass over the
+fixed plan. No requirement was eased by any fix.
+
+1. Findings
+===========
+
+The findings are listed below. The last column names the testbench run or the
+layout run that must show each fix to hold. It records no result, and the
+results are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane clock gate driven by the lane enable alone stops the lane while
+       fills are still in flight. A lane disabled with 40 lines outstanding
+       loses their bank writes and bitmap bits, and its head never moves
+       again. Because the enables reset to 0, no lane flip-flop is clocked
+       during reset either.
+     - high
+     - The gate is open while the lane's reset is active, while it is enabled
+       and while it holds allocated lines, fills in flight or list entries.
+       The enable only stops new lists. Port registers are on ungated leaves,
+       and the minimum reset length counts the gate's enable latch.
+     - ``+test=lane_disable``, ``+test=resets`` (``axil_rst_n`` alone in
+       mid-traffic), gate-level runs of the testbench from random starts
+   * - R2
+     - ``rst_n`` is asserted alone with reads outstanding. The memory side
+       still holds the old reads, so after reset a stale beat with a reissued
+       ID fills a new line, or a beat with a free ID sets the bitmap bit of a
+       slot that was never allocated.
+     - high
+     - ``rst_n`` resets the AXI4 read link, and the interconnect and memory
+       must be reset with it. An R beat whose ID is not outstanding is
+       accepted, dropped and counted in ``DROPPED_BEATS``.
+     - ``+test=resets`` (``rst_n`` alone with all 256 tags outstanding and
+       beats pending, the memory model dropping its reads at reset),
+       ``+test=ooo_errors`` (beats with IDs not outstanding)
+   * - R3
+     - With ``rst_n`` asserted and ``axil_rst_n`` not, the AXI4-Lite port
+       accepts a read of a status counter that is held in reset.
+     - high
+     - The AXI4-Lite port refuses every transfer while either reset is active.
+     - ``+test=resets`` (AXI4-Lite access during ``rst_n`` and in the first
+       ``axil_clk`` cycle after it), ``+test=regs``
+   * - R4
+     - An R beat with an error response has no defined outcome. Written as
+       data, it sends eight undefined records to the edge processor, and
+       dropped, it stops the head at that line for ever. A credit threshold
+       above 256 can never be met, so the splitter hangs.
+     - medium
+     - An error line is written as null edges that keep the list's
+       end-of-list flag, completes as usual and is counted in its lane's
+       ``ERROR_LINES``. Thresholds saturate at 256.
+     - ``+test=ooo_errors`` (errors on the first, a middle and the last line
+       of a list), ``+test=regs`` (thresholds 0, 256 and 511)
+   * - R5
+     - The null edge (ID ``0x7FFFFFFF``, weight 0) is also a legal edge, and a
+       list that starts in the middle of a line can only be found by skipping
+       nulls.
+     - medium
+     - Neighbor ID ``0x7FFFFFFF`` is reserved, and the list port gives the
+       first valid slot of every list.
+     - ``+test=short_lists`` (lists starting at every slot from 0 to 7)
+   * - R6
+     - The kit's fakeram model ORs a write into the old word, and the
+       fakeregfile models have the wrong ports. Once a lane ring wraps, reads
+       return ORed records with false end-of-list flags.
+     - medium
+     - Every macro has a behavioural model written for the block, bound in
+       RTL and netlist simulation. It overwrites, has the Liberty pins and
+       defines read-during-write and the output while disabled.
+     - ``+test=workload``, long enough to wrap every lane ring and reuse
+       every tag
+   * - R7
+     - With strict round-robin over one list at a time, a hub vertex of
+       degree 20,000 on lane 0 holds the queue for about 20,000 cycles while
+       lanes 1 to 7 idle, and ``lane_edges_per_kcycle`` collapses.
+     - medium
+     - Each lane has its own list context. A descriptor goes to the next
+       enabled lane in round-robin order whose context is free, and line
+       requests are issued from all active contexts in round-robin order.
+     - ``+test=hub`` (a hub vertex of at least 4,096 edges followed by short
+       lists, with every other lane at full rate)
+   * - R8
+     - A list queue of 16 entries caps the lines in flight for one-line lists.
+       Above about 135 cycles of memory latency a lane falls below eight
+       edges in nine cycles while half of the tags stand idle.
+     - medium
+     - The list queue has 32 entries a lane, which matches 256 tags over 8
+       lanes.
+     - ``+test=short_lists`` (one-line lists at 250 cycles of memory latency)
+   * - R9
+     - A read of line L is accepted and then stalls behind a burst of fills.
+       L is shrunk in the next cycle, requested again and refilled before the
+       read reaches the banks, which then return an edge of the new line.
+     - medium
+     - A shrink frees its lines only after every read accepted before it has
+       passed the bank stage. The interface states the outcome of a read and a
+       shrink in the same cycle.
+     - ``+test=shrink_race`` (read of a line's last edge, shrink of that line
+       in the next cycle, with a fill burst to the lane)
+   * - R10
+     - The late change caps the ECO at 3% of the instances, about 2,300. The
+       4,416 bank inputs move in groups of 138, so 17 banks left with 0 to
+       5 ps of hold slack already exceed the cap, and nets left between 120
+       and 160 ps of transition add more.
+     - high
+     - The bank clock advance is sized for 10 ps of hold uncertainty plus
+       margin, and hold repair keeps 5 ps of margin in both modes and at both
+       corners. Before it is frozen, the base is timed against the late
+       change's limits and must show fewer than 1,500 failing endpoints and
+       over-limit nets.
+     - late-change timing of the base, before RTL freeze and again before the
+       ECO
+   * - R11
+     - Port registers behind the eight lane gates and on the free trunk must
+       lie within 30 ps of their mean arrival at every corner, while a gate
+       alone adds 20 to 53 ps at SS.
+     - medium
+     - Every port register is on an ungated leaf. The banks are clocked early
+       from a tap added after the tree is built.
+     - sign-off clocks check at every corner
+   * - R12
+     - A tag RAM read, the lane decode and a die-wide fan-out in one cycle come
+       to about 770 ps at RVT, and a register added to split them pushes the
+       line count to cycle 7.
+     - medium
+     - The tag fields are registered straight out of the RAM. The null mask
+       and lane decode run in the bank-write cycle from one 512-bit register
+       at the middle of the north band, and ``lane_visible_lines`` loads from
+       the next head, which leaves one spare cycle.
+     - placed timing at SS of the fill path, ``+test=latency``
+       (``fill_latency_cycles`` at most 6)
+   * - R13
+     - A lane is partway through a list of 1,000 lines, its list entry has
+       been popped and every line fetched so far has been read and shrunk,
+       while the other lanes hold all 256 tags. Software clears the lane's
+       enable. The lane then has no allocated line, fill or list entry, so its
+       gate closes, and the alloc pointer move of the next line the splitter
+       issues for it is lost.
+     - high
+     - The gate also stays open while the splitter holds a list context for
+       the lane, while a line request or list entry is on its way to it, and
+       while a read or shrink is in its port registers or pipeline.
+     - ``+test=lane_disable`` (enable cleared in the middle of a long list
+       with every tag taken by other lanes)
+   * - R14
+     - A read and a shrink meet near the window edge. If a fill stalls the
+       read, it reaches the banks after the shrink has moved the base, so the
+       edge returned depends on whether a fill happened to arrive.
+     - high
+     - A read's offset counts from the read base after every shrink accepted
+       in an earlier cycle, and each accepted read keeps that base until it
+       returns. The read base is kept apart from the release pointer, which
+       frees lines only after earlier reads pass the bank stage.
+       ``lane_visible_lines`` reflects a shrink from the cycle after its
+       acceptance, measured from the read base.
+     - ``+test=shrink_race`` (reads before, with and after a shrink, with and
+       without a fill stall)
+   * - R15
+     - Hold between ``clk`` and ``axil_clk`` is signed off with no skew between
+       their pins, but the tile can deliver the two clocks with some skew, so
+       a crossing that passes at sign-off can fail hold in the chip.
+     - high
+     - The integration notes set a maximum skew of 20 ps between the two clock
+       pins at the block boundary. The constraints add it to the setup and
+       hold uncertainty of every path between the two clocks, in both
+       directions (41 ps setup, 25 ps hold, 30 ps hold in revision 2).
+     - placed timing at SS, late-change timing of the base
