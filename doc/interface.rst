@@ -175,8 +175,7 @@ giving ``64'hFFFF_FFFF_0000_0000``.
 
 A transfer takes place on a rising clock edge at which valid and ready are both
 high. Every output but the constant AXI4 fields is driven straight from a
-flip-flop, and no
-input port reaches an output port through logic alone.
+flip-flop, and no input port reaches an output port through logic alone.
 
 The readies below are registered, so they depend only on the state at the
 previous edge: ``fr_ready``, ``lane_rd_ready``, ``lane_shrink_ready``,
@@ -371,9 +370,12 @@ AR transfer, with no synchronizer.
 =========
 
 Both resets are asserted asynchronously and act through a synchronizer in
-their own domain, so the ports can still complete transfers for a few cycles
-after a reset input falls. Such transfers are discarded with the rest of the
-state. The minimum lengths of the resets and the number of cycles from a reset
+their own domain, so the ports of a domain can still complete transfers for a
+few cycles after its reset input falls. A transfer on a port of the reset
+domain that completes while the reset input is low has no defined outcome,
+and its state is cleared by the reset. An AXI4-Lite transfer that completes
+while only ``rst_n`` is low is served, and a counter read by it can return any
+value. The minimum lengths of the resets and the number of cycles from a reset
 input rising to the first transfer are given in Tempest-FBUF Specification,
 section 6.
 
