@@ -1,0 +1,35 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_32x46.sv
+// Behavioural model of the 32x46 two-port register file
+// -----------------------------------------------------------------------------
+
+module fakeregfile_32x46 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out
+);
+
+  logic [45:0] memory [32];
+
+  // Write under mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // A read of the word being written returns the old word. The output holds
+  // while the read port is not enabled.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
