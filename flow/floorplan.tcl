@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Outline of the block from the synthesized netlist
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Areas by query
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Core and die
+# ------------------------------------------------------------------------------
+
+# Heights snap to 2.16 um, which is a whole number of rows (0.27) and of M4
+# tracks (0.048), and widths to 0.432 um, a whole number of sites (0.054) and
+# of M5 tracks (0.048). The core stays within half a percent of the target.
+set utilization $::env(FLOORPLAN_UTILIZATION)
+set aspect      $::env(FLOORPLAN_ASPECT)
+set margin      $::env(FLOORPLAN_MARGIN)
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / 2.16) * 2.16}]
+set core_width  [expr {round($core_height * $aspect / 0.432) * 0.432}]
+
+set die_width   [expr {$core_width  + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+                          [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+utl::info FLW 901 [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+utl::info FLW 902 [format "core %.3f x %.3f um, aspect %.3f, utilization %.2f %%" \
+    $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::info FLW 903 "die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------------------
+# picture.tcl
+# Layout picture from a stage DEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution 0.25 $::env(PICTURE_PNG)

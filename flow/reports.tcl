@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# reports.tcl
+# Stage reports and saved views
+# ------------------------------------------------------------------------------
+
+# Writes the stage's timing summary, worst paths and cell counts into the
+# reports folder, and the stage's DEF beside its database.
+proc save_stage {stage} {
+    set reports $::env(FLOW_OUT)/reports
+    set views   $::env(FLOW_OUT)/$stage
+    file mkdir $reports $views
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set counts {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        regexp {^([A-Za-z]+)} [$master getName] -> kind
+        dict incr counts $kind
+    }
+
+    set summary [open $reports/${stage}_summary.rpt w]
+    puts $summary [format "%-24s %s" stage $stage]
+    puts $summary [format "%-24s %d" cells $cells]
+    puts $summary [format "%-24s %.1f" "cell area (um2)" $cell_area]
+    puts $summary [format "%-24s %.1f" "macro area (um2)" $macro_area]
+    puts $summary [format "%-24s %.1f" "core area (um2)" $core_area]
+    puts $summary [format "%-24s %.2f" "utilization (%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $summary [format "%-24s %.1f" "setup WNS WC (ps)" [worst_slack -max -corner WC]]
+    puts $summary [format "%-24s %.1f" "setup TNS WC (ps)" [total_negative_slack -max -corner WC]]
+    puts $summary [format "%-24s %.1f" "hold WNS BC (ps)" [worst_slack -min -corner BC]]
+    puts $summary [format "%-24s %.1f" "hold WNS WC (ps)" [worst_slack -min -corner WC]]
+    puts $summary ""
+    puts $summary "cells by kind"
+    foreach kind [lsort [dict keys $counts]] {
+        puts $summary [format "  %-22s %d" $kind [dict get $counts $kind]]
+    }
+    close $summary
+
+    report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -format full_clock_expanded > $reports/${stage}_setup.rpt
+    report_checks -corner BC -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded > $reports/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
+
+    write_def $views/$::env(DESIGN_NAME).def
+}
