@@ -60,6 +60,12 @@ link_design
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Port budgets count from the mean clock arrival at the registers, so the tree's
+# latency cancels at the ports as it does between registers. Ideal clocks model
+# that. Without this line the estimate credits every input with the whole tree
+# and charges every output with it.
+set_clock_latency 0 [all_clocks]
+
 # A copy with the shared files written in place of their source lines, so that
 # the netlist's constraints stand alone beside it.
 proc inline_sdc {file} {
@@ -83,7 +89,7 @@ close $copy
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 
