@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, check and hand-off targets of the block
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+TOP         := tempest_fbuf
+CONFIG      := signoff/$(TOP).toml
+BUILD       := build
+
+.PHONY: all ci signoff bench early handoff clean
+
+all: route
+
+# ------------------------------------------------------------------------------
+# Stage includes
+# ------------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/model.mk
+-include checks/checks.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
+
+signoff: final
+	signoff run $(CONFIG)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	bash checks/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

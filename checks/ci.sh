@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh
+# Landing checks of the block, in order
+# ------------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/tempest_fbuf.toml
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+    tail -n 25 "$logs/$name.log"
+}
+
+# ------------------------------------------------------------------------------
+# Function: lock, design, bench, mutants
+# ------------------------------------------------------------------------------
+
+step function signoff run "$config" --only lock,design,bench
+
+# ------------------------------------------------------------------------------
+# Implementation at full size
+# ------------------------------------------------------------------------------
+
+step synth make synth
+step route make route
+step flowcheck make flowcheck
+step placecheck make placecheck
+step early make early
+step equiv make equiv
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
