@@ -54,6 +54,10 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter LANES=$lanes $rtl_files
 link_design
 
+# Reset synchronizer stages and lane clock gates stay as written
+set_dont_touch [get_cells {*.reset_meta* *.reset_sync*}]
+set_dont_touch [get_cells *.u_icg]
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
