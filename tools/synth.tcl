@@ -153,5 +153,5 @@ puts $summary [format "%-28s %d" "macros"                        $count(macro)]
 puts $summary [format "%-28s %.1f" "area (um2)"                  $area]
 puts $summary [format "%-28s %d" "SLVT cells"                    $count(slvt)]
 puts $summary [format "%-28s %.1f" "SLVT share of cells (%)"     [expr {100.0 * $count(slvt) / $count(all)}]]
-puts $summary [format "%-28s %.1f" "worst setup slack (ps)"      [worst_slack -max]]
+puts $summary [format "%-28s %.1f" "setup slack, no repair (ps)" [worst_slack -max]]
 close $summary
