@@ -15,7 +15,8 @@ if {![file exists [file join $constraints_dir environment.sdc]] && [info exists 
 # ------------------------------------------------------------------------------
 
 # The tester drives one shift clock into both clock ports, so every flop of
-# both domains shifts on scan_clk.
+# both domains shifts on scan_clk. The 20 ps of skew between the two clock
+# pins is not added here, because no scan chain crosses between the two trees.
 create_clock -name scan_clk -period 4000 [get_ports {clk axil_clk}]
 
 set_clock_uncertainty -setup 21 [get_clocks scan_clk]
