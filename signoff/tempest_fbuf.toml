@@ -38,3 +38,15 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Shift-mode port budgets
+# ------------------------------------------------------------------------------
+
+# The specification's own choice for scan shift: 40% of the 4 ns period on
+# every port, since the tester drives and samples the block on scan_clk.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
