@@ -7,6 +7,6 @@
 PNR_EXE            ?= /usr/local/bin/laypnr
 export OPENROAD_EXE = $(PNR_EXE)
 
-# laypnr's repairs buffer nets against crosstalk by default, which no limit of
-# the block asks for and which costs thousands of buffers on a flat top.
-export PNR_AIM_PARTS = -noise_cures 0
+# Settings of laypnr's own, which the floorplan stage sources once; the
+# database keeps them for the later stages.
+export PNR_SETTINGS_TCL = $(CURDIR)/tools/hooks/pnr_settings.tcl
