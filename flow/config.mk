@@ -72,9 +72,8 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/save_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_scan.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_post.tcl
 
 export SCAN_CHAINS                   = 16
 export PLACE_DENSITY                 = 0.55

@@ -6,6 +6,11 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Settings that belong to the place-and-route tool, if it has any
+if {[info exists ::env(PNR_SETTINGS_TCL)]} {
+    source $::env(PNR_SETTINGS_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Areas by query
 # ------------------------------------------------------------------------------

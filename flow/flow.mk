@@ -19,7 +19,7 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  PROJECT_DIR=$(CURDIR) FLOW_OUT=$(FLOW_OUT) FLOW_SCRIPTS=$(CURDIR)/flow
 
 FLOW_COMMON    = $(FLOW_CONFIG):Design $(FLOW_CONFIG):"Libraries and corners" \
-                 tools/pnr.mk flow/reports.tcl
+                 tools/pnr.mk $(PNR_SETTINGS_TCL) flow/reports.tcl
 
 .PHONY: floorplan place cts route final picture placecheck
 
@@ -48,7 +48,7 @@ flow-floorplan:
 # ------------------------------------------------------------------------------
 
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_CONFIG):Placement flow/pins.tcl \
-               flow/scan_chains.tcl flow/scan_enable.tcl flow/save_place.tcl
+               flow/place_scan.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/place_post.tcl
 
 place: floorplan
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/place $(FLOW_OUT)/place/$(TOP).odb $(PLACE_INPUTS) -- \

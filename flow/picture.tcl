@@ -13,8 +13,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Supply nets hide the cells at this scale.
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

@@ -36,10 +36,17 @@ proc span {low high} {
 # North: AXI4 read
 # ------------------------------------------------------------------------------
 
-# R data spread over the middle 60 % of the edge, under which the R and fill
-# registers sit. The other AXI4 pins take the rest of the edge.
-set middle [span [expr {0.2 * $die_w}] [expr {0.8 * $die_w}]]
-set_io_pin_constraint -pin_names [ports m_axi_rdata*] -region top:$middle
+# R data is spread evenly over the middle 60 % of the edge in bit order, so
+# that the R and fill registers line up under it at the middle of the north
+# band. The other AXI4 pins take the rest of the edge.
+set rdata [get_ports m_axi_rdata*]
+set count [llength $rdata]
+set low   [expr {0.2 * $die_w}]
+set step  [expr {0.6 * $die_w / $count}]
+for {set bit 0} {$bit < $count} {incr bit} {
+    place_pin -pin_name "m_axi_rdata\[$bit\]" -layer M5 -force_to_die_boundary \
+        -location [list [expr {$low + ($bit + 0.5) * $step}] $die_h]
+}
 set_io_pin_constraint -pin_names [ports {m_axi_ar* m_axi_rid* m_axi_rresp* m_axi_rvalid m_axi_rready m_axi_rlast}] \
     -region top:*
 

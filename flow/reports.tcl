@@ -3,6 +3,14 @@
 # Stage reports and saved views
 # ------------------------------------------------------------------------------
 
+proc worst_from {from} {
+    set paths [find_timing_paths -from $from -corner WC -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+        return 0.0
+    }
+    get_property [lindex $paths 0] slack
+}
+
 # Writes the stage's timing summary, worst paths and cell counts into the
 # reports folder, and the stage's DEF beside its database.
 proc save_stage {stage} {
@@ -35,6 +43,11 @@ proc save_stage {stage} {
         dict incr counts $kind
     }
 
+    # scan_en is timed at the core period in the flow's constraints, which no
+    # tree across the die meets, so the functional paths are reported apart.
+    set from_functional [concat [all_registers] [get_ports [lsearch -all -inline -not \
+        [lmap port [all_inputs] {get_full_name $port}] scan_en]]]
+
     set summary [open $reports/${stage}_summary.rpt w]
     puts $summary [format "%-24s %s" stage $stage]
     puts $summary [format "%-24s %d" cells $cells]
@@ -44,6 +57,7 @@ proc save_stage {stage} {
     puts $summary [format "%-24s %.2f" "utilization (%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     puts $summary [format "%-24s %.1f" "setup WNS WC (ps)" [worst_slack -max -corner WC]]
     puts $summary [format "%-24s %.1f" "setup TNS WC (ps)" [total_negative_slack -max -corner WC]]
+    puts $summary [format "%-24s %.1f" "setup WNS, no scan_en" [worst_from $from_functional]]
     puts $summary [format "%-24s %.1f" "hold WNS BC (ps)" [worst_slack -min -corner BC]]
     puts $summary [format "%-24s %.1f" "hold WNS WC (ps)" [worst_slack -min -corner WC]]
     puts $summary ""
@@ -53,9 +67,11 @@ proc save_stage {stage} {
     }
     close $summary
 
-    report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew capacitance fanout} -format full_clock_expanded > $reports/${stage}_setup.rpt
-    report_checks -corner BC -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    report_checks -corner WC -path_delay max -from $from_functional -group_path_count 30 -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew capacitance fanout} > $reports/${stage}_setup_functional.rpt
+    report_checks -corner BC -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
         -format full_clock_expanded > $reports/${stage}_hold.rpt
     report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
 
