@@ -91,8 +91,12 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply_ndr half
-export CTS_BANK_BUFFER        = BUFx4_ASAP7_75t_R
+# Copies of the lane clock gates stand next to their leaves, so the gates see
+# the clock late and their enables keep most of the period.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply_ndr half \
+                                -clone_clock_gates
+export CTS_BANK_BUFFER        = BUFx16f_ASAP7_75t_R
+export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 
 # Hold repair aims 5 ps past the constraints' own 5 ps of uncertainty.
 export HOLD_SLACK_MARGIN      = 5

@@ -27,7 +27,8 @@ FLOW_COMMON    = $(FLOW_CONFIG):Design $(FLOW_CONFIG):"Libraries and corners" \
 # Floorplan
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(wildcard constraints/*.sdc) $(FLOW_COMMON) \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix constraints/,clocks.sdc environment.sdc ports.sdc) \
+                   $(FLOW_COMMON) \
                    $(FLOW_CONFIG):Floorplan flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/save_floorplan.tcl
 
@@ -63,7 +64,8 @@ flow-place:
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_CONFIG):"Clock tree" flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_CONFIG):"Clock tree" flow/cts_pre.tcl flow/cts_post.tcl \
+             flow/scan_reorder.tcl
 
 cts: place
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/cts $(FLOW_OUT)/cts/$(TOP).odb $(CTS_INPUTS) -- \

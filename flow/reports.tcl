@@ -27,6 +27,7 @@ proc save_stage {stage} {
     set cell_area 0.0
     set macro_area 0.0
     set counts {}
+    set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -38,6 +39,9 @@ proc save_stage {stage} {
             continue
         }
         incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
         set cell_area [expr {$cell_area + $area}]
         regexp {^([A-Za-z]+)} [$master getName] -> kind
         dict incr counts $kind
@@ -55,6 +59,7 @@ proc save_stage {stage} {
     puts $summary [format "%-24s %.1f" "macro area (um2)" $macro_area]
     puts $summary [format "%-24s %.1f" "core area (um2)" $core_area]
     puts $summary [format "%-24s %.2f" "utilization (%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $summary [format "%-24s %.1f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
     puts $summary [format "%-24s %.1f" "setup WNS WC (ps)" [worst_slack -max -corner WC]]
     puts $summary [format "%-24s %.1f" "setup TNS WC (ps)" [total_negative_slack -max -corner WC]]
     puts $summary [format "%-24s %.1f" "setup WNS, no scan_en" [worst_from $from_functional]]
