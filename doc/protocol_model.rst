@@ -85,6 +85,23 @@ model              states      rules fired    time      result
 message model      6,267,117   38,243,125     153 s     no error
 =================  ==========  =============  ========  =========
 
+Every broken variant fails with its own error. The expected-failure runs are
+shown below (same run).
+
+=====  ======================================================  ==========  =======
+flaw   error reported                                          states      time
+=====  ======================================================  ==========  =======
+1      read of a slot not visible                              3,764       0 s
+2      line issued to a stopped lane                           159         0 s
+3      deadlock                                                4,604,894   93 s
+4      tag allocated twice                                     110         0 s
+5      slot filled while not allocated                         1,160       0 s
+6      end-of-list flag wrong                                  599         0 s
+7      list entry popped out of list order                     140         0 s
+8      deadlock                                                460,116     8 s
+9      stray beat taken as a fill                              71          0 s
+=====  ======================================================  ==========  =======
+
 A first draft with four lists, a fill queue between the fill path and the
 lane and separate head advance and credit return steps passed 26 million
 states in 600 s without finishing, and was cut down to the size above.
