@@ -15,3 +15,16 @@ if {![file exists [file join $constraints_dir clocks.sdc]] && [info exists ::env
 source [file join $constraints_dir clocks.sdc]
 source [file join $constraints_dir environment.sdc]
 source [file join $constraints_dir ports.sdc]
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en reaches every scan flop across the die and cannot settle in one core
+# cycle. It only ever changes between a shift at scan_clk and a capture, and
+# sign-off times it in the shift mode at the 4 ns scan period and holds it at 0
+# in the functional mode. The layout therefore gives it three core cycles for
+# setup (2127 ps, under the shift budget of 4000 - 1600 ps) and keeps hold on
+# the launching edge.
+set_multicycle_path 3 -setup -from [get_ports scan_en]
+set_multicycle_path 2 -hold -from [get_ports scan_en]
