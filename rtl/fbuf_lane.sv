@@ -68,6 +68,9 @@ module fbuf_lane
   // Window
   logic [POINTER_BITS-1:0] read_base;
   logic [4:0]              advance;
+  logic [POINTER_BITS-1:0] window_lines;
+  logic [POINTER_BITS:0]   shrink_difference;
+  logic                    shrink_clamped;
   logic [POINTER_BITS-1:0] shrink_amount;
   logic [POINTER_BITS-1:0] visible_less;
   logic [POINTER_BITS-1:0] visible_next;
@@ -165,12 +168,12 @@ module fbuf_lane
   );
 
   // A shrink is clamped to the window that the port shows in the cycle the
-  // shrink leaves the port register.
-  assign shrink_amount = !shrink_pending                ? '0
-                       : (shrink_request > visible_lines) ? visible_lines
-                       :                                    shrink_request;
-
-  assign visible_less = visible_lines - shrink_amount;
+  // shrink leaves the port register. The clamp is the borrow of the same
+  // subtraction, and a clamped shrink empties the window.
+  assign shrink_difference = {1'b0, window_lines} - {1'b0, shrink_pending ? shrink_request : 9'd0};
+  assign shrink_clamped    = shrink_difference[POINTER_BITS];
+  assign shrink_amount     = shrink_clamped ? window_lines : (shrink_pending ? shrink_request : 9'd0);
+  assign visible_less      = shrink_clamped ? 9'd0 : shrink_difference[POINTER_BITS-1:0];
 
   always_comb begin
     visible_next = ({POINTER_BITS{advance[0]}} & visible_less)
@@ -180,11 +183,15 @@ module fbuf_lane
                  | ({POINTER_BITS{advance[4]}} & (visible_less + 9'd4));
   end
 
+  // The port copy drives only the pin. The lane copy feeds the window check
+  // and the clamp, so the port register stays lightly loaded.
   always_ff @(posedge clk) begin
     if (reset) begin
       visible_lines <= '0;
+      window_lines  <= '0;
     end else begin
       visible_lines <= visible_next;
+      window_lines  <= visible_next;
     end
   end
 
@@ -209,7 +216,7 @@ module fbuf_lane
   // in the lane, and keeps them through any stall.
   assign new_read.slot   = read_base[SLOT_BITS-1:0] + request_offset[10:3];
   assign new_read.record = request_offset[2:0];
-  assign new_read.miss   = {1'b0, request_offset[10:3]} >= visible_lines;
+  assign new_read.miss   = {1'b0, request_offset[10:3]} >= window_lines;
   assign new_read.base   = read_base;
 
   assign head_slot       = (skid_count != 2'd0) ? skid[0].slot : new_read.slot;
