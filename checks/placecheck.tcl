@@ -341,7 +341,7 @@ proc source_port {net} {
 # through any buffers and inverters that repair put on the way.
 proc chain_next {net port} {
     set queue [list $net]
-    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+    for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
         set next_queue {}
         foreach net $queue {
             foreach bterm [$net getBTerms] {

@@ -91,11 +91,18 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Copies of the lane clock gates stand next to their leaves, so the gates see
-# the clock late and their enables keep most of the period.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply_ndr half \
-                                -clone_clock_gates
-export CTS_BANK_BUFFER        = BUFx16f_ASAP7_75t_R
+# The tree is built of large LVT buffers with no skew on purpose, which keeps
+# its insertion delay short (the lane clock gates sit near its root, so their
+# enables lose what the tree below them takes) and keeps repair off it.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 0 -apply_ndr half \
+                                -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export CTS_BANK_TAP           = BUFx4_ASAP7_75t_R
+export CTS_BANK_BUFFER        = BUFx6f_ASAP7_75t_R
+
+# Banks are clocked this far ahead of their lane's flops (ps, slow corner), for
+# their 50 ps hold with 10 ps of uncertainty and the repair's 5 ps margin.
+export BANK_CLOCK_ADVANCE     = 50
 export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 
 # Hold repair aims 5 ps past the constraints' own 5 ps of uncertainty.

@@ -13,9 +13,40 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # Each lane's banks were on the output of the lane's clock gate, which now
-# drives the top of the lane's tree. The banks go back on that net through a
-# strong buffer of their own, one level above the flops: the four clock pins
-# load 25 fF each at the ends of 84 um columns.
+# drives the lane's tree. The banks are hung back on that tree at the buffer
+# whose output runs closest to BANK_CLOCK_ADVANCE ahead of the lane's flops,
+# through one tap buffer beside it (so the tree sees one small load) and a
+# buffer of their own at each clock pin (25 fF at the end of an 84 um column).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    expr {$time eq "" ? 0.0 : $time}
+}
+
+proc lane_tree {gate_net} {
+    set buffers {}
+    set sinks   {}
+    set queue   [list $gate_net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+        }
+    }
+    list $buffers $sinks
+}
+
+set advance $::env(BANK_CLOCK_ADVANCE)
 set taps {}
 dict for {name net_name} $::bank_clocks {
     dict lappend taps $net_name $name
@@ -23,27 +54,47 @@ dict for {name net_name} $::bank_clocks {
 
 set index 0
 dict for {net_name names} $taps {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
+    set gate_net [$block findNet $net_name]
+    if {$gate_net eq "NULL"} {
         utl::error FLW 951 "bank clock net $net_name is gone after the tree"
     }
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach name $names {
-        set iterm [[$block findInst $name] findITerm clk]
-        $iterm connect $net
-        set box [$iterm getBBox]
-        incr sum_x [$box xCenter]
-        incr sum_y [$box yCenter]
-        lappend pins [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    lassign [lane_tree $gate_net] buffers sinks
+
+    set sum 0.0
+    foreach sink $sinks {
+        set sum [expr {$sum + [arrival [get_pins $sink]]}]
     }
-    set x [expr {double($sum_x) / [llength $names] / $dbu}]
-    set y [expr {double($sum_y) / [llength $names] / $dbu}]
-    insert_buffer -buffer_cell $::env(CTS_BANK_BUFFER) -load_pins $pins -location [list $x $y] \
-        -buffer_name bank_clock_[incr index] -net_name bank_clock_$index
+    set target [expr {$sum / max(1, [llength $sinks]) - $advance}]
+
+    set tap_net $gate_net
+    set best [expr {abs([arrival [get_pins [[$gate_net getFirstOutput] getInst]/GCLK]] - $target)}]
+    foreach buffer $buffers {
+        set gap [expr {abs([arrival [get_pins [$buffer getName]/Y]] - $target)}]
+        if {$gap < $best} {
+            set best $gap
+            set tap_net [[$buffer findITerm Y] getNet]
+        }
+    }
+
+    set pins {}
+    foreach name $names {
+        [[$block findInst $name] findITerm clk] connect $tap_net
+        lappend pins [get_pins $name/clk]
+    }
+    set driver [[$tap_net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $::env(CTS_BANK_TAP) -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name bank_tap_[incr index] -net_name bank_tap_$index
+
+    foreach name $names {
+        set box [[[$block findInst $name] findITerm clk] getBBox]
+        insert_buffer -buffer_cell $::env(CTS_BANK_BUFFER) -load_pins [get_pins $name/clk] \
+            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+            -buffer_name bank_clock_$index -net_name bank_clock_$index
+    }
+    utl::info FLW 952 [format "lane tap %d on %s, %.1f ps from the aim" $index [$tap_net getName] $best]
 }
-utl::info FLW 952 "[dict size $::bank_clocks] bank clock pins on $index taps"
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -103,6 +154,7 @@ estimate_parasitics -placement
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+hold_profile cts_before_repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose

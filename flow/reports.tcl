@@ -3,12 +3,38 @@
 # Stage reports and saved views
 # ------------------------------------------------------------------------------
 
-proc worst_from {from} {
-    set paths [find_timing_paths -from $from -corner WC -sort_by_slack -group_path_count 1]
+proc worst_from {from delay corner} {
+    set paths [find_timing_paths -from $from -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
     if {![llength $paths]} {
         return 0.0
     }
     get_property [lindex $paths 0] slack
+}
+
+# Counts the hold misses at BC by kind of endpoint pin and of startpoint, so
+# that the hold repair still to come can be read before it runs.
+proc hold_profile {stage} {
+    set kinds {}
+    foreach path [find_timing_paths -path_delay min -corner BC -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set end   [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        set start_kind [expr {[get_property $start is_port] ? "port" : "register"}]
+        if {[get_property $end is_port]} {
+            dict incr kinds "$start_kind -> port"
+            continue
+        }
+        set end_kind [regsub {\[\d+\]$} [get_name [get_property $end liberty_port]] {}]
+        set cell [get_property [get_property $end instance] ref_name]
+        regexp {^([A-Za-z]+)} $cell -> family
+        dict incr kinds "$start_kind -> $family/$end_kind"
+    }
+    set report [open $::env(FLOW_OUT)/reports/${stage}_hold_profile.rpt w]
+    puts $report [format "%8s  %s" misses "start -> endpoint cell/pin"]
+    foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+        puts $report [format "%8d  %s" $count $kind]
+    }
+    close $report
 }
 
 # Writes the stage's timing summary, worst paths and cell counts into the
@@ -62,9 +88,11 @@ proc save_stage {stage} {
     puts $summary [format "%-24s %.1f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
     puts $summary [format "%-24s %.1f" "setup WNS WC (ps)" [worst_slack -max -corner WC]]
     puts $summary [format "%-24s %.1f" "setup TNS WC (ps)" [total_negative_slack -max -corner WC]]
-    puts $summary [format "%-24s %.1f" "setup WNS, no scan_en" [worst_from $from_functional]]
+    puts $summary [format "%-24s %.1f" "setup WNS, no scan_en" [worst_from $from_functional max WC]]
     puts $summary [format "%-24s %.1f" "hold WNS BC (ps)" [worst_slack -min -corner BC]]
     puts $summary [format "%-24s %.1f" "hold WNS WC (ps)" [worst_slack -min -corner WC]]
+    puts $summary [format "%-24s %.1f" "hold WNS BC, no scan_en" [worst_from $from_functional min BC]]
+    puts $summary [format "%-24s %.1f" "hold WNS WC, no scan_en" [worst_from $from_functional min WC]]
     puts $summary ""
     puts $summary "cells by kind"
     foreach kind [lsort [dict keys $counts]] {

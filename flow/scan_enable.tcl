@@ -25,7 +25,7 @@ while {[llength $queue]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         foreach load [$output getITerms] {
             if {[$load isInputSignal]} {
@@ -135,7 +135,7 @@ while {[llength $queue]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
         $inst setDoNotTouch 1
         lappend queue [[$inst findITerm Y] getNet]
         incr buffers

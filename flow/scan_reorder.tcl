@@ -11,14 +11,14 @@
 set block [ord::get_db_block]
 
 proc repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]
 }
 
 # Next flop of a chain from a net, or the scan output, through repeaters.
 proc chain_next {net port} {
     set queue [list $net]
     set passed {}
-    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+    for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
         set next_queue {}
         foreach net $queue {
             foreach bterm [$net getBTerms] {
