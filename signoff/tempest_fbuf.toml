@@ -6,6 +6,10 @@
 include = "signoff/tempest_fbuf.limits.toml"
 design  = "design.json"
 
+# axil_clk is a divide-by-two of the tile clock whose rising edges coincide
+# with every other clk edge, so the crossings between them are timed.
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/synth/tempest_fbuf.v"
 def   = "build/flow/final/tempest_fbuf.def"
@@ -50,3 +54,47 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+
+# ------------------------------------------------------------------------------
+# Clocks and crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives reset straight"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow; the RTL has only the ports"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]",
+          "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+          "s_axil_bresp", "s_axil_rresp"]
+reason = "AXI4 fields that the protocol fixes for one 64-byte beat (ARLEN 0, ARSIZE 6, INCR, line-aligned address) and responses that are always OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rlast", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "m_axi_rdata[32]", "m_axi_rdata[96]", "m_axi_rdata[160]", "m_axi_rdata[224]",
+          "m_axi_rdata[288]", "m_axi_rdata[352]", "m_axi_rdata[416]", "m_axi_rdata[480]"]
+reason = "RLAST is always set for single beats, register addresses are word-aligned, and the block writes the end-of-list flag of every record itself"
