@@ -31,8 +31,7 @@ module fbuf_lane
   output logic [2:0]              list_slot,
 
   // Splitter
-  input  logic [POINTER_BITS-1:0] alloc_pointer,
-  input  logic                    context_busy,
+  input  logic                    lane_hold,
   input  logic                    list_push,
   input  logic [VERTEX_BITS-1:0]  push_vertex,
   input  logic [2:0]              push_slot,
@@ -72,6 +71,9 @@ module fbuf_lane
   logic [POINTER_BITS:0]   shrink_difference;
   logic                    shrink_clamped;
   logic [POINTER_BITS-1:0] shrink_amount;
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] base_shrunk;
+  logic [POINTER_BITS-1:0] read_base_next;
   logic [POINTER_BITS-1:0] visible_less;
   logic [POINTER_BITS-1:0] visible_next;
 
@@ -104,19 +106,20 @@ module fbuf_lane
   logic                    pop;
   logic [LIST_BITS-1:0]    push_entry;
   logic [LIST_BITS-1:0]    next_entry;
+  logic [LIST_BITS-1:0]    pop_entry;
+  logic [LIST_BITS-1:0]    idle_entry;
 
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
 
   // The lane clock runs while anything inside the lane can still change: its
-  // reset, its enable, allocated lines (which cover every fill in flight), a
-  // list context or list entry on its way or held, and any read or shrink in
-  // the port registers or the pipeline.
+  // reset, its enable, what the splitter holds for it (a list context, a list
+  // entry on its way, allocated lines, which cover every fill in flight), list
+  // entries, and any read or shrink in the port registers or the pipeline.
   assign gate_enable = reset
                      | lane_enable
-                     | (alloc_pointer != release_pointer)
-                     | context_busy
+                     | lane_hold
                      | (list_count != 6'd0)
                      | request_valid
                      | (skid_count != 2'd0)
@@ -164,16 +167,20 @@ module fbuf_lane
     .reset     (reset),
     .set_valid (fill_valid),
     .set_slot  (fill_slot),
+    .head      (head),
     .advance   (advance)
   );
 
   // A shrink is clamped to the window that the port shows in the cycle the
   // shrink leaves the port register. The clamp is the borrow of the same
   // subtraction, and a clamped shrink empties the window.
-  assign shrink_difference = {1'b0, window_lines} - {1'b0, shrink_pending ? shrink_request : 9'd0};
+  assign shrink_amount     = shrink_pending ? shrink_request : 9'd0;
+  assign shrink_difference = {1'b0, window_lines} - {1'b0, shrink_amount};
   assign shrink_clamped    = shrink_difference[POINTER_BITS];
-  assign shrink_amount     = shrink_clamped ? window_lines : (shrink_pending ? shrink_request : 9'd0);
   assign visible_less      = shrink_clamped ? 9'd0 : shrink_difference[POINTER_BITS-1:0];
+
+  assign base_shrunk       = read_base + shrink_amount;
+  assign read_base_next    = shrink_clamped ? head : base_shrunk;
 
   always_comb begin
     visible_next = ({POINTER_BITS{advance[0]}} & visible_less)
@@ -203,7 +210,7 @@ module fbuf_lane
       read_base       <= '0;
       release_pointer <= '0;
     end else begin
-      read_base       <= read_base + shrink_amount;
+      read_base       <= read_base_next;
       release_pointer <= (skid_count != 2'd0) ? skid[0].base : read_base;
     end
   end
@@ -249,6 +256,7 @@ module fbuf_lane
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
       assert (!(skid_count == 2'd2 && request_valid && !issue));
+      assert (window_lines == head - read_base);
     end
   end
 
@@ -360,12 +368,13 @@ module fbuf_lane
     end
   end
 
+  // The pop from the pin only picks between two values prepared from
+  // registers.
+  assign pop_entry  = (list_count == 6'd1) ? push_entry : next_entry;
+  assign idle_entry = (list_count == 6'd0) ? push_entry : {list_vertex, list_slot};
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {list_vertex, list_slot} <= (list_count == 6'd1) ? push_entry : next_entry;
-    end else if (list_count == 6'd0) begin
-      {list_vertex, list_slot} <= push_entry;
-    end
+    {list_vertex, list_slot} <= pop ? pop_entry : idle_entry;
   end
 
 endmodule

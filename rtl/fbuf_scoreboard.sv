@@ -12,6 +12,7 @@ module fbuf_scoreboard
   input  logic                    set_valid,
   input  logic [SLOT_BITS-1:0]    set_slot,
 
+  output logic [POINTER_BITS-1:0] head,
   output logic [4:0]              advance
 );
 
@@ -23,6 +24,7 @@ module fbuf_scoreboard
   logic [SLOTS-1:0]        head_onehot_next;
   logic [SLOTS-1:0]        set_mask;
   logic [3:0]              run;
+  logic [POINTER_BITS-1:0] head_next;
 
   // ---------------------------------------------------------------------------
   // Per-slot retire
@@ -64,6 +66,14 @@ module fbuf_scoreboard
   assign advance[3] = run[0] & run[1] & run[2] & ~run[3];
   assign advance[4] = run[0] & run[1] & run[2] & run[3];
 
+  always_comb begin
+    head_next = ({POINTER_BITS{advance[0]}} & head)
+              | ({POINTER_BITS{advance[1]}} & (head + 9'd1))
+              | ({POINTER_BITS{advance[2]}} & (head + 9'd2))
+              | ({POINTER_BITS{advance[3]}} & (head + 9'd3))
+              | ({POINTER_BITS{advance[4]}} & (head + 9'd4));
+  end
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -72,18 +82,20 @@ module fbuf_scoreboard
     if (reset) begin
       done        <= '0;
       head_onehot <= SLOTS'(1);
+      head        <= '0;
     end else begin
       done        <= (done & ~retire) | set_mask;
       head_onehot <= head_onehot_next;
+      head        <= head_next;
     end
   end
 
-  // A fill lands only on a slot that is not yet complete, and the head stays
-  // one-hot.
+  // A fill lands only on a slot that is not yet complete, and the two forms
+  // of the head agree.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(set_valid && done[set_slot]));
-      assert ($onehot(head_onehot));
+      assert (head_onehot == (SLOTS'(1) << head[SLOT_BITS-1:0]));
     end
   end
 

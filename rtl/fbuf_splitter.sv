@@ -26,8 +26,7 @@ module fbuf_splitter
   // Lanes
   input  logic [POINTER_BITS*LANES-1:0] release_pointer,
   input  logic [LANES-1:0]              list_pop,
-  output logic [POINTER_BITS*LANES-1:0] alloc_pointer,
-  output logic [LANES-1:0]              context_busy,
+  output logic [LANES-1:0]              lane_hold,
   output logic [LANES-1:0]              list_push,
   output logic [VERTEX_BITS-1:0]        list_vertex,
   output logic [2:0]                    list_slot,
@@ -89,6 +88,7 @@ module fbuf_splitter
 
   // Lane accounting
   logic [POINTER_BITS-1:0]    alloc             [LANES];
+  logic [POINTER_BITS-1:0]    lines_now         [LANES];
   logic [POINTER_BITS-1:0]    lines_used        [LANES];
   logic [POINTER_BITS:0]      credit_need       [LANES];
   logic                       slot_free         [LANES];
@@ -143,29 +143,26 @@ module fbuf_splitter
   // Lane accounting
   // ---------------------------------------------------------------------------
 
-  // Free-slot and credit flags are registered for the next cycle. Each is
-  // computed for both outcomes of this cycle's issue and picked at the end,
-  // so only the release pointer can be one cycle old, which errs on the safe
+  // Lines in use are registered for the next cycle, counting this cycle's
+  // issue. The release pointer can be one cycle old, which errs on the safe
   // side.
   for (genvar l = 0; l < LANES; l++) begin : gen_account
-    assign lines_used[l]  = alloc[l] - release_pointer[POINTER_BITS*l +: POINTER_BITS];
+    assign lines_now[l]   = alloc[l] - release_pointer[POINTER_BITS*l +: POINTER_BITS];
     assign credit_need[l] = {1'b0, lines_used[l]} + {1'b0, credit_threshold[POINTER_BITS*l +: POINTER_BITS]};
+    assign credit_ok[l]   = credit_need[l] <= 10'd256;
+    assign slot_free[l]   = lines_used[l] != 9'd256;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         alloc[l]      <= '0;
-        slot_free[l]  <= 1'b0;
-        credit_ok[l]  <= 1'b0;
+        lines_used[l] <= '0;
         list_count[l] <= 6'd0;
       end else begin
         alloc[l]      <= alloc[l] + {{(POINTER_BITS-1){1'b0}}, issue_hit[l]};
-        slot_free[l]  <= issue_hit[l] ? (lines_used[l] < 9'd255) : (lines_used[l] != 9'd256);
-        credit_ok[l]  <= issue_hit[l] ? (credit_need[l] < 10'd256) : (credit_need[l] <= 10'd256);
+        lines_used[l] <= issue_hit[l] ? lines_now[l] + 1'b1 : lines_now[l];
         list_count[l] <= list_count[l] + {5'd0, assign_hit[l]} - {5'd0, list_pop[l]};
       end
     end
-
-    assign alloc_pointer[POINTER_BITS*l +: POINTER_BITS] = alloc[l];
   end
 
   // ---------------------------------------------------------------------------
@@ -232,8 +229,27 @@ module fbuf_splitter
         context_last[l]      <= context_remaining[l] == COUNT_BITS'(1);
       end
     end
+  end
 
-    assign context_busy[l] = context_active[l] | list_push[l];
+  // ---------------------------------------------------------------------------
+  // Lane clock hold
+  // ---------------------------------------------------------------------------
+
+  // Registered from next-state terms, so it is valid in the cycle of the
+  // state it reflects: a list context, a list entry on its way, or lines
+  // allocated and not yet released. The old release pointer only keeps the
+  // lane clock a cycle longer.
+  for (genvar l = 0; l < LANES; l++) begin : gen_hold
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_hold[l] <= 1'b0;
+      end else begin
+        lane_hold[l] <= assign_hit[l]
+                      | (context_active[l] & ~(issue_hit[l] & context_last[l]))
+                      | issue_hit[l]
+                      | (lines_now[l] != '0);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -101,9 +101,8 @@ module tempest_fbuf
   logic                          tag_write;
   logic [TAG_BITS-1:0]           tag_write_id;
   tag_entry_t                    tag_write_entry;
-  logic [POINTER_BITS*LANES-1:0] alloc_pointer;
   logic [POINTER_BITS*LANES-1:0] release_pointer;
-  logic [LANES-1:0]              context_busy;
+  logic [LANES-1:0]              lane_hold;
   logic [LANES-1:0]              list_push;
   logic [VERTEX_BITS-1:0]        list_vertex;
   logic [2:0]                    list_slot;
@@ -183,8 +182,7 @@ module tempest_fbuf
     .credit_threshold (credit_threshold),
     .release_pointer  (release_pointer),
     .list_pop         (list_pop),
-    .alloc_pointer    (alloc_pointer),
-    .context_busy     (context_busy),
+    .lane_hold        (lane_hold),
     .list_push        (list_push),
     .list_vertex      (list_vertex),
     .list_slot        (list_slot),
@@ -267,8 +265,7 @@ module tempest_fbuf
       .list_ready      (lane_list_ready[l]),
       .list_vertex     (lane_list_vertex[VERTEX_BITS*l +: VERTEX_BITS]),
       .list_slot       (lane_list_slot[3*l +: 3]),
-      .alloc_pointer   (alloc_pointer[POINTER_BITS*l +: POINTER_BITS]),
-      .context_busy    (context_busy[l]),
+      .lane_hold       (lane_hold[l]),
       .list_push       (list_push[l]),
       .push_vertex     (list_vertex),
       .push_slot       (list_slot),
