@@ -56,6 +56,7 @@ module fbuf_lane
   } read_t;
 
   logic                    gated_clk;
+  logic                    checking;
   logic                    gate_enable;
 
   // Port registers
@@ -253,8 +254,16 @@ module fbuf_lane
     end
   end
 
+  // Checks start once a reset has been seen, since the state before it is
+  // arbitrary.
   always_ff @(posedge gated_clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (checking && !reset) begin
       assert (!(skid_count == 2'd2 && request_valid && !issue));
       assert (window_lines == head - read_base);
     end
@@ -351,7 +360,7 @@ module fbuf_lane
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(list_push && list_count == 6'd32));
     end
   end

@@ -25,6 +25,7 @@ module fbuf_scoreboard
   logic [SLOTS-1:0]        set_mask;
   logic [3:0]              run;
   logic [POINTER_BITS-1:0] head_next;
+  logic                    checking;
 
   // ---------------------------------------------------------------------------
   // Per-slot retire
@@ -91,9 +92,16 @@ module fbuf_scoreboard
   end
 
   // A fill lands only on a slot that is not yet complete, and the two forms
-  // of the head agree.
+  // of the head agree. Checks start once a reset has been seen, since the
+  // state before it is arbitrary.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(set_valid && done[set_slot]));
       assert (head_onehot == (SLOTS'(1) << head[SLOT_BITS-1:0]));
     end
