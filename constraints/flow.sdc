@@ -25,6 +25,7 @@ source [file join $constraints_dir ports.sdc]
 # sign-off times it in the shift mode at the 4 ns scan period and holds it at 0
 # in the functional mode. The layout therefore gives it three core cycles for
 # setup (2127 ps, under the shift budget of 4000 - 1600 ps) and keeps hold on
-# the launching edge.
-set_multicycle_path 3 -setup -from [get_ports scan_en]
-set_multicycle_path 2 -hold -from [get_ports scan_en]
+# the launching edge. Both counts are in cycles of the capturing clock, since
+# scan_en also reaches the axil_clk flops.
+set_multicycle_path 3 -setup -end -from [get_ports scan_en]
+set_multicycle_path 2 -hold -end -from [get_ports scan_en]
