@@ -254,6 +254,7 @@ module fbuf_tb;
   longint  memory_release_high = -1;
   int      memory_stray_left = 0;
   int      memory_stray_gap = 1;
+  bit      stray_first = 0;
   bit      beat_valid = 0;
   bit      beat_stray = 0;
   int      beat_id = 0;
@@ -494,7 +495,13 @@ module fbuf_tb;
           if (memory_order == 0 && rng.below(ready_count) == 0) chosen = i;
         end
       end
-      if (memory_stray_left > 0 && rng.chance(15)) begin
+      if (stray_first) begin
+        beat_valid = 1;
+        beat_stray = 1;
+        beat_id = rng.below(TAGS);
+        beat_response = 2'(rng.below(4));
+        if (!stray_allowed(beat_id)) beat_valid = 0;
+      end else if (memory_stray_left > 0 && rng.chance(15)) begin
         int id;
         id = rng.below(TAGS);
         if (!stray_allowed(id)) id = -1;
@@ -520,6 +527,7 @@ module fbuf_tb;
     m_axi_rlast = 1;
 
     if (beat_valid && m_axi_rready === 1'b1) begin
+      if (beat_stray) stray_first = 0;
       if (test_name == "latency" && !beat_stray && memory_pending.size() == 0 && cycle - last_r_transfer > 10)
         fill_watch_arm();
       model.r_accept(beat_id, beat_stray, beat_response);
@@ -1533,7 +1541,8 @@ module fbuf_tb;
     if (model.tags_busy < TAGS || beat_valid) return 0;
     foreach (memory_pending[i]) if (memory_pending[i].line >= first && memory_pending[i].line <= last) return 0;
     if (model.lists[lane].size() == 0) return 0;
-    if (!model.lane_drained(lane) || lane_visible(lane) != 0) return 0;
+    if (model.reads[lane].size() > 0 || model.shrink_waiting[lane] || lane_visible(lane) != 0) return 0;
+    if (cycle - last_r_transfer < 20) return 0;
     for (longint line = first; line <= last; line++) if (model.ar_expected.exists(line)) return 1;
     return 0;
   endfunction
@@ -1579,10 +1588,12 @@ module fbuf_tb;
       tick();
       waited++;
       if (waited > 6000) begin
-        fail("lane 0 never ran empty with the other lanes holding every tag");
+        fail($sformatf("lane 0 never ran empty with the other lanes holding every tag: %0d tags out, lane 0 visible %0d, base %0d, listed %0d, reads %0d",
+                       model.tags_busy, lane_visible(0), model.base[0], model.allocated[0], model.reads[0].size()));
         finish_run();
       end
     end
+    $display("lane 0 parked at cycle %0d with its list entry popped, its ring empty and every tag elsewhere", cycle);
     write_register(REG_LANE_ENABLE, 32'hFE);
     tick(150);
     memory_hold = 0;
@@ -1789,8 +1800,6 @@ module fbuf_tb;
   // Run resets
   // ---------------------------------------------------------------------------
 
-  bit stray_first = 0;
-
   // Offers a transfer on every input port from the first cycle after a reset
   task automatic offer_everything();
     offer_after_reset = 1;
@@ -1815,7 +1824,12 @@ module fbuf_tb;
       tick();
       waited++;
     end
-    if (waited >= 200) fail("an access offered after reset was never taken");
+    if (waited >= 200) begin
+      fail($sformatf("an access offered after reset was never taken: stray beat %0d, descriptors %0d", stray_first,
+                     frontier_queue.size()));
+      for (int l = 0; l < LANES; l++)
+        if (probe_read[l] || probe_shrink[l]) $display("  lane %0d: read %0d shrink %0d", l, probe_read[l], probe_shrink[l]);
+    end
     offer_after_reset = 0;
   endtask
 
