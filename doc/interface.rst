@@ -300,10 +300,12 @@ Read or shrink on a disabled lane              Served as on an enabled lane
 -------------
 
 The list port of a lane shows the oldest entry of its list queue. An entry is
-popped by a transfer on ``lane_list_valid`` and ``lane_list_ready``, and the
-next entry appears in the next cycle or later. The edge processor finds the
-first valid edge of a list at slot ``lane_list_slot`` of the list's first line
-and the last at the record whose end-of-list flag is set.
+popped by a transfer on ``lane_list_valid`` and ``lane_list_ready``.
+``lane_list_valid`` is low in cycles 1 and 2 after the transfer, and the next
+entry appears in cycle 3 or later, so a lane takes at most one pop every three
+cycles. The edge processor finds the first valid edge of a list at slot
+``lane_list_slot`` of the list's first line and the last at the record whose
+end-of-list flag is set.
 
 4.5 Lane enable
 ---------------

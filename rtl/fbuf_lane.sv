@@ -104,11 +104,9 @@ module fbuf_lane
   logic [4:0]              list_write_pointer;
   logic [4:0]              list_read_pointer;
   logic [5:0]              list_count;
-  logic                    pop;
   logic [LIST_BITS-1:0]    push_entry;
-  logic [LIST_BITS-1:0]    next_entry;
-  logic [LIST_BITS-1:0]    pop_entry;
-  logic [LIST_BITS-1:0]    idle_entry;
+  logic [LIST_BITS-1:0]    head_entry;
+  logic                    list_loaded;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -337,9 +335,10 @@ module fbuf_lane
   // List queue
   // ---------------------------------------------------------------------------
 
-  assign pop        = list_valid & list_ready;
+  // The queue pops on the registered pop flag, a cycle after the transfer, so
+  // lane_list_ready loads only the port registers at the south edge.
   assign push_entry = {push_vertex, push_slot};
-  assign next_entry = list_memory[list_read_pointer + 5'd1];
+  assign head_entry = (list_count == 6'd0) ? push_entry : list_memory[list_read_pointer];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -348,8 +347,8 @@ module fbuf_lane
       list_count         <= 6'd0;
     end else begin
       list_write_pointer <= list_write_pointer + {4'd0, list_push};
-      list_read_pointer  <= list_read_pointer + {4'd0, pop};
-      list_count         <= list_count + {5'd0, list_push} - {5'd0, pop};
+      list_read_pointer  <= list_read_pointer + {4'd0, list_pop};
+      list_count         <= list_count + {5'd0, list_push} - {5'd0, list_pop};
     end
   end
 
@@ -362,28 +361,34 @@ module fbuf_lane
   always_ff @(posedge gated_clk) begin
     if (checking && !reset) begin
       assert (!(list_push && list_count == 6'd32));
+      assert (!(list_pop && list_count == 6'd0));
     end
   end
 
-  // The port register always shows the entry at the read pointer. A push into
-  // an empty queue, or into a queue of one that is popped, goes straight to it.
+  // ---------------------------------------------------------------------------
+  // List port registers
+  // ---------------------------------------------------------------------------
+
+  // Valid falls after every transfer and stays low while the pop flag is set,
+  // so the head is reloaded only once the queue has moved past the popped
+  // entry. list_loaded is a copy of list_valid that drives the entry register
+  // enables and leaves the port copy to the pin.
   always_ff @(posedge clk) begin
     if (reset) begin
-      list_valid <= 1'b0;
-      list_pop   <= 1'b0;
+      list_valid  <= 1'b0;
+      list_loaded <= 1'b0;
+      list_pop    <= 1'b0;
     end else begin
-      list_valid <= list_push | (list_count > 6'd1) | ((list_count == 6'd1) & ~pop);
-      list_pop   <= pop;
+      list_valid  <= list_loaded ? ~list_ready : ~list_pop & (list_push | (list_count != 6'd0));
+      list_loaded <= list_loaded ? ~list_ready : ~list_pop & (list_push | (list_count != 6'd0));
+      list_pop    <= list_loaded & list_ready;
     end
   end
 
-  // The pop from the pin only picks between two values prepared from
-  // registers.
-  assign pop_entry  = (list_count == 6'd1) ? push_entry : next_entry;
-  assign idle_entry = (list_count == 6'd0) ? push_entry : {list_vertex, list_slot};
-
   always_ff @(posedge clk) begin
-    {list_vertex, list_slot} <= pop ? pop_entry : idle_entry;
+    if (!list_loaded) begin
+      {list_vertex, list_slot} <= head_entry;
+    end
   end
 
 endmodule
