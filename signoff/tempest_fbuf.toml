@@ -10,10 +10,15 @@ design  = "design.json"
 # with every other clk edge, so the crossings between them are timed.
 related_clocks = [["clk", "axil_clk"]]
 
+# A run on a saved copy of a layout sets these with -D.
+[vars]
+synth_netlist = "build/synth/tempest_fbuf.v"
+final         = "build/flow/final"
+
 [files]
-synth = "build/synth/tempest_fbuf.v"
-def   = "build/flow/final/tempest_fbuf.def"
-gds   = "build/flow/final/tempest_fbuf.gds"
+synth = "$synth_netlist"
+def   = "$final/tempest_fbuf.def"
+gds   = "$final/tempest_fbuf.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
