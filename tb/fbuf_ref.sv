@@ -179,6 +179,8 @@ package fbuf_ref_pkg;
     lane_read_t      reads[LANES][$];
     longint          reads_returned[LANES];
     int              unchecked_reads;
+    int              reads_behind_shrink;
+    int              reads_behind_shrink_filled;
     longint          core_live_cycle;
 
     // counters, as event cycles since the last core reset
@@ -465,6 +467,11 @@ package fbuf_ref_pkg;
         int taken;
         taken = (shrink_lines[lane] > visible) ? visible : shrink_lines[lane];
         base[lane] += taken;
+        for (int i = 0; i < reads[lane].size(); i++)
+          if (reads[lane][i].in_window && reads[lane][i].line < base[lane]) begin
+            reads_behind_shrink++;
+            if (last_r_cycle >= reads[lane][i].cycle) reads_behind_shrink_filled++;
+          end
         shrink_waiting[lane] = 0;
         last_shrink_cycle[lane] = cycle;
         trim_lists(lane);

@@ -211,26 +211,36 @@ module fbuf_tb;
   longint  axil_first_ready = -1;
   bit      offer_after_reset = 0;
 
+  // In test mode the reset pins drive the reset pipeline directly, past the
+  // two synchronizer flops.
+  function automatic int core_reset_entry();
+    return test_mode ? CORE_RESET_ENTRY - 2 : CORE_RESET_ENTRY;
+  endfunction
+
+  function automatic int exit_quiet();
+    return test_mode ? 0 : RESET_EXIT_QUIET;
+  endfunction
+
   function automatic bit core_in_reset_window();
-    if (!rst_n) return cycle >= core_fall + CORE_RESET_ENTRY;
-    return cycle <= core_rise + RESET_EXIT_QUIET;
+    if (!rst_n) return cycle >= core_fall + core_reset_entry();
+    return cycle <= core_rise + exit_quiet();
   endfunction
 
   function automatic bit axil_refusing_window();
     if (!rst_n && cycle >= core_fall + AXIL_REFUSE_ENTRY) return 1;
-    if (rst_n && cycle <= core_rise + RESET_EXIT_QUIET && core_rise - core_fall >= AXIL_REFUSE_ENTRY) return 1;
+    if (rst_n && cycle <= core_rise + exit_quiet() && core_rise - core_fall >= AXIL_REFUSE_ENTRY) return 1;
     if (!axil_rst_n && cycle >= axil_fall + AXIL_RESET_ENTRY) return 1;
-    if (axil_rst_n && cycle <= axil_rise + 2 * RESET_EXIT_QUIET && axil_rise - axil_fall >= AXIL_RESET_ENTRY)
+    if (axil_rst_n && cycle <= axil_rise + 2 * exit_quiet() && axil_rise - axil_fall >= AXIL_RESET_ENTRY)
       return 1;
     return 0;
   endfunction
 
   function automatic bit core_live();
-    return rst_n && cycle > core_rise + RESET_EXIT_QUIET;
+    return rst_n && cycle > core_rise + exit_quiet();
   endfunction
 
   function automatic bit axil_live();
-    return axil_rst_n && cycle > axil_rise + 2 * RESET_EXIT_QUIET;
+    return axil_rst_n && cycle > axil_rise + 2 * exit_quiet();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -255,6 +265,7 @@ module fbuf_tb;
   int      memory_stray_left = 0;
   int      memory_stray_gap = 1;
   bit      stray_first = 0;
+  int      stray_ids[$];
   bit      beat_valid = 0;
   bit      beat_stray = 0;
   int      beat_id = 0;
@@ -407,7 +418,9 @@ module fbuf_tb;
     if (core_live()) begin
       if ($isunknown({fr_ready, m_axi_arvalid, m_axi_rready, lane_rd_ready, lane_shrink_ready,
                       lane_rdata_valid, lane_list_valid, lane_visible_lines}))
-        fail("unknown control output of the core");
+        fail($sformatf("unknown control output of the core: fr_ready %b arvalid %b rready %b rd_ready %b shrink_ready %b rdata_valid %b list_valid %b visible %h",
+                       fr_ready, m_axi_arvalid, m_axi_rready, lane_rd_ready, lane_shrink_ready, lane_rdata_valid,
+                       lane_list_valid, lane_visible_lines));
       if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst}))
         fail("unknown read address payload");
       for (int l = 0; l < LANES; l++) begin
@@ -419,6 +432,8 @@ module fbuf_tb;
     if (core_live() && axil_live()) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
         fail("unknown control output of the register port");
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp)) fail("unknown s_axil_bresp");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rresp, s_axil_rdata})) fail("unknown s_axil_rdata");
     end
   endfunction
 
@@ -490,12 +505,19 @@ module fbuf_tb;
       foreach (memory_pending[i]) begin
         if (memory_pending[i].due <= cycle && memory_releases(memory_pending[i].line)) begin
           ready_count++;
-          if (memory_order == 1 && chosen < 0) chosen = i;
+          if ((memory_order == 1 || memory_order == 3) && chosen < 0) chosen = i;
           if (memory_order == 2) chosen = i;
           if (memory_order == 0 && rng.below(ready_count) == 0) chosen = i;
         end
       end
-      if (stray_first) begin
+      if (stray_ids.size() > 0 && !stray_first) begin
+        beat_valid = 1;
+        beat_stray = 1;
+        beat_id = stray_ids[0];
+        beat_response = 2'(rng.below(4));
+        if (!stray_allowed(beat_id)) beat_valid = 0;
+        else void'(stray_ids.pop_front());
+      end else if (stray_first) begin
         beat_valid = 1;
         beat_stray = 1;
         beat_id = rng.below(TAGS);
@@ -513,6 +535,14 @@ module fbuf_tb;
           beat_response = 2'(rng.below(4));
           memory_stray_left--;
         end
+      end
+      if (memory_order == 3 && chosen >= 0) begin
+        int oldest;
+        oldest = -1;
+        foreach (memory_pending[i])
+          if (memory_pending[i].due <= cycle && (oldest < 0 || memory_pending[i].due < memory_pending[oldest].due)) oldest = i;
+        chosen = oldest;
+        foreach (memory_pending[i]) if (memory_pending[i].line == memory_pending[oldest].line + 1) chosen = i;
       end
       if (!beat_valid && chosen >= 0 && rng.chance(memory_rvalid_percent)) memory_present(chosen);
       if (beat_valid) begin
@@ -615,7 +645,7 @@ module fbuf_tb;
     return 0;
   endfunction
 
-  // Moves the stream position to the next edge still inside the window.
+  // Stream position moved past shrunk lines and finished lists
   function automatic void position_settle(int lane);
     forever begin
       if (!position_valid[lane]) begin
@@ -863,7 +893,7 @@ module fbuf_tb;
     end
 
     // write address and data
-    if (!write_busy && axil_write_queue.size() > 0 && live) begin
+    if (!write_busy && axil_write_queue.size() > 0) begin
       write_now = axil_write_queue.pop_front();
       write_busy = 1;
       write_address_done = 0;
@@ -921,7 +951,7 @@ module fbuf_tb;
     end
 
     // read address
-    if (!read_busy && axil_read_queue.size() > 0 && live) begin
+    if (!read_busy && axil_read_queue.size() > 0) begin
       read_now = axil_read_queue.pop_front();
       read_busy = 1;
       read_address_done = 0;
@@ -950,7 +980,7 @@ module fbuf_tb;
       core_rise = cycle;
       core_first_ready = -1;
       model.core_reset();
-      model.core_live_cycle = cycle + RESET_EXIT_QUIET;
+      model.core_live_cycle = cycle + exit_quiet();
       for (int l = 0; l < LANES; l++) processor_reset(l);
       memory_reset();
       frontier_holding = 0;
@@ -1036,6 +1066,9 @@ module fbuf_tb;
     if (model.errors == 0) begin
       $display("run %s seed %0d: %0d cycles, %0d line requests, %0d reads", test_name, seed, cycle,
                ar_transfers, total_reads());
+      if (model.reads_behind_shrink > 0)
+        $display("%0d reads were still in flight when a shrink released their line, %0d of them with a fill in between",
+                 model.reads_behind_shrink, model.reads_behind_shrink_filled);
       if (model.unchecked_reads > 0) $display("note: %0d reads of lists not yet popped were not compared", model.unchecked_reads);
       $display("BENCH PASS");
     end else begin
@@ -1129,10 +1162,14 @@ module fbuf_tb;
 
   task automatic check_register(logic [7:0] address);
     int number;
+    number = axil_post(0, address, 0, 0, 0);
+    check_read(number, address);
+  endtask
+
+  task automatic check_read(int number, logic [7:0] address);
     longint low;
     longint high;
     axil_result_t result;
-    number = axil_post(0, address, 0, 0, 0);
     axil_wait(number);
     result = axil_results[number];
     model.expected_register(address & 8'hFC, result.address_cycle, result.data_cycle, low, high);
@@ -1272,8 +1309,8 @@ module fbuf_tb;
     end
   endtask
 
-  // Opening reset of every run. Inputs toggle before it so that the block
-  // leaves reset from whatever state it started in.
+  // Opening reset of every run. Inputs toggle during it, so that the block
+  // must leave reset from whatever state it started in.
   task automatic start_run(bit enable_all);
     for (int l = 0; l < LANES; l++) begin
       processor_mode[l] = MODE_IDLE;
@@ -1408,7 +1445,8 @@ module fbuf_tb;
   endtask
 
   task automatic run_ooo_errors();
-    watchdog_cycles = 16000;
+    longint lines_before[LANES];
+    watchdog_cycles = 20000;
     start_run(1);
     set_processors(MODE_STREAM, 2, 85, SHRINK_AT_ONCE);
     for (int l = 0; l < LANES; l++) begin
@@ -1469,6 +1507,32 @@ module fbuf_tb;
       end
       check_all_registers();
     end
+
+    // a stray beat for every ID with nothing outstanding, so that a tag left
+    // marked after its response shows up as a fill or a wrong count
+    for (int id = 0; id < TAGS; id++) stray_ids.push_back(id);
+    while (stray_ids.size() > 0) tick();
+    tick(COUNT_LAG + 4);
+    for (int l = 0; l < LANES; l++)
+      if (lane_visible(l) != 0) fail($sformatf("lane %0d shows %0d lines after stray beats alone", l, lane_visible(l)));
+    check_all_registers();
+
+    // neighbouring lines returned in swapped pairs, so that the head finds
+    // two completed lines ahead of a missing one at every ring position
+    memory_latency_min = 30;
+    memory_latency_max = 30;
+    memory_order = 3;
+    memory_arready_percent = 100;
+    memory_rvalid_percent = 100;
+    frontier_valid_percent = 100;
+    frontier_drop_percent = 0;
+    set_processors(MODE_STREAM, 2, 100, SHRINK_AT_ONCE);
+    for (int l = 0; l < LANES; l++) lines_before[l] = model.lines_total[l];
+    for (int k = 0; k < 200; k++) send_list(8 * rng.range(3, 30) + rng.below(8), rng.chance(50));
+    wait_drained(9000);
+    for (int l = 0; l < LANES; l++)
+      if (model.lines_total[l] - lines_before[l] <= RING_LINES) fail($sformatf("lane %0d ring not wrapped in the swapped-pair phase", l));
+    check_all_registers();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1567,15 +1631,22 @@ module fbuf_tb;
     wait_drained(6000);
     check_all_registers();
 
-    // lane 0 disabled in the middle of a long list while the other lanes
-    // hold every tag, so the lane looks empty to everything but the splitter
-    write_register(REG_LANE_ENABLE, 32'h01);
+    park_and_disable(0, 3200);
+    park_and_disable(2, 8 * rng.range(300, 500));
+  endtask
+
+  // A lane disabled in the middle of a long list while the other lanes hold
+  // every tag, so that it looks empty to everything but the splitter
+  task automatic park_and_disable(int lane, int degree);
+    descriptor_t long_list;
+    int waited;
+    write_register(REG_LANE_ENABLE, 32'(1) << lane);
     memory_latency_min = 2;
     memory_latency_max = 6;
     memory_hold = 1;
     memory_release_low = -1;
     memory_release_high = -1;
-    long_list = new_descriptor(random_offset_edges(3200, 1), 3200);
+    long_list = new_descriptor(random_offset_edges(degree, 1), degree);
     send(long_list);
     wait_tags_busy(200, 2000);
     write_register(REG_LANE_ENABLE, 32'hFF);
@@ -1584,22 +1655,23 @@ module fbuf_tb;
     memory_release_low = longint'(long_list.first_line);
     memory_release_high = longint'(long_list.first_line) + long_list.lines - 1;
     waited = 0;
-    while (!long_list_parked(long_list, 0)) begin
+    while (!long_list_parked(long_list, lane)) begin
       tick();
       waited++;
       if (waited > 6000) begin
-        fail($sformatf("lane 0 never ran empty with the other lanes holding every tag: %0d tags out, lane 0 visible %0d, base %0d, listed %0d, reads %0d",
-                       model.tags_busy, lane_visible(0), model.base[0], model.allocated[0], model.reads[0].size()));
+        fail($sformatf("lane %0d never ran empty with the other lanes holding every tag: %0d tags out, visible %0d",
+                       lane, model.tags_busy, lane_visible(lane)));
         finish_run();
       end
     end
-    $display("lane 0 parked at cycle %0d with its list entry popped, its ring empty and every tag elsewhere", cycle);
-    write_register(REG_LANE_ENABLE, 32'hFE);
+    $display("lane %0d parked at cycle %0d with its list entry popped, its ring empty and every tag elsewhere", lane, cycle);
+    write_register(REG_LANE_ENABLE, 32'hFF & ~(32'(1) << lane));
     tick(150);
     memory_hold = 0;
     wait_drained(8000);
-    if (model.descriptors[model.by_vertex[int'(long_list.vertex)]].lane != 0)
-      fail("the long list did not complete on lane 0");
+    if (model.descriptors[model.by_vertex[int'(long_list.vertex)]].lane != lane)
+      fail($sformatf("the long list did not complete on lane %0d", lane));
+    write_register(REG_LANE_ENABLE, 32'hFF);
     check_all_registers();
   endtask
 
@@ -1734,7 +1806,11 @@ module fbuf_tb;
       check_write(address, 32'h0100_0000, 4'h8, l % 3);
       check_write(address, 32'h0000_0005, 4'hF, l % 3);
       check_write(address, 32'h0000_00FF, 4'h1, l % 3);
+      check_write(address, 32'hFFFF_FF12, 4'h1, l % 3);
+      check_write(address, 32'hFF00_0001, 4'h6, l % 3);
     end
+    check_write(REG_LANE_ENABLE, 32'hFFFF_FF00, 4'hE, 0);
+    check_write(REG_LANE_ENABLE, 32'h0000_0000, 4'h1, 0);
 
     // read-only and unmapped writes are ignored
     check_write(REG_BLOCK_INFO, 32'hFFFF_FFFF, 4'hF, 0);
@@ -1861,9 +1937,11 @@ module fbuf_tb;
     frontier_queue.delete();
     core_reset(CORE_RESET_MIN);
     offer_in_reset = 0;
+    axil_wait(read_number);
+    read_number = axil_post(0, REG_DROPPED_BEATS, 0, 0, 0);
     send_list(rng.range(1, 40), 0);
     offer_done();
-    axil_wait(read_number);
+    check_read(read_number, REG_DROPPED_BEATS);
     memory_latency_min = 10;
     traffic(60);
     wait_drained(8000);
@@ -1915,6 +1993,22 @@ module fbuf_tb;
     traffic(30);
     wait_drained(8000);
     check_all_registers();
+
+    // test mode: the synchronizers are bypassed and the lane gates are open,
+    // and both resets still act
+    test_mode = 1;
+    traffic(30);
+    tick(100);
+    axil_reset(AXIL_RESET_MIN);
+    check_register(REG_LANE_ENABLE);
+    write_register(REG_LANE_ENABLE, 32'hFF);
+    frontier_queue.delete();
+    core_reset(CORE_RESET_MIN);
+    traffic(30);
+    wait_drained(6000);
+    check_all_registers();
+    test_mode = 0;
+    core_reset(CORE_RESET_MIN);
 
     // each reset alone again, longer, with the other domain busy
     for (int k = 0; k < 3; k++) begin
