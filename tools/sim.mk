@@ -48,7 +48,7 @@ sim-build: $(SIM_BINARY)
 $(SIM_BINARY): $(SIM_ICG) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    -j 4 --top-module fbuf_tb -Mdir $(SIM_DIR)/verilator -o fbuf_tb $(SIM_FILES) \
+	    -j 2 --top-module fbuf_tb -Mdir $(SIM_DIR)/verilator -o fbuf_tb $(SIM_FILES) \
 	    > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -40 $(SIM_DIR)/verilator/build.log; exit 1; }
 
 sim: $(SIM_BINARY)
