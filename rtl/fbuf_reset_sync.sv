@@ -23,7 +23,29 @@ module fbuf_reset_sync #(
   end
 
   // Scan bypass
-  assign reset_chosen = test_mode ? ~reset_n : reset_sync;
+  // Built from kit cells and kept as written, because synthesis otherwise
+  // merges the select into a gate with a redundant term on reset_n, which
+  // leaves the raw reset reaching the pipeline registers with test_mode at 0.
+  logic reset_raw;
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_bypass_reset (
+    .A (reset_n),
+    .Y (reset_raw)
+  );
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (reset_raw),
+    .B1 (functional),
+    .B2 (reset_sync),
+    .Y  (reset_chosen)
+  );
 
   // One register a consumer, so that each copy is placed by its unit and the
   // fan-out from the synchronizer stays inside one cycle.
