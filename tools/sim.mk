@@ -23,18 +23,25 @@ SIM_TESTS  ?= workload latency ooo_errors hub short_lists lane_disable shrink_ra
 
 # The RTL instantiates the kit's clock gate cell, whose own model needs timing
 # checks to drive its delayed inputs, so a zero-delay latch model stands in.
+# The reset bypass cells get zero-delay models beside it.
 SIM_ICG    := $(SIM_DIR)/icg_model.sv
 SIM_FILES   = $(SIM_ICG) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
 
 .PHONY: sim sim-build sim-poppy sim-xcheck
 
-$(SIM_ICG):
+$(SIM_ICG): tools/sim.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
 	  '  logic enable;' \
 	  '  always_latch if (!CLK) enable = ENA | SE;' \
 	  '  assign GCLK = CLK & enable;' \
+	  'endmodule' \
+	  'module INVx1_ASAP7_75t_R (output logic Y, input logic A);' \
+	  '  assign Y = ~A;' \
+	  'endmodule' \
+	  'module AO22x1_ASAP7_75t_R (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);' \
+	  '  assign Y = (A1 & A2) | (B1 & B2);' \
 	  'endmodule' > $@
 
 # ------------------------------------------------------------------------------

@@ -54,8 +54,9 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter LANES=$lanes $rtl_files
 link_design
 
-# Reset synchronizer stages and lane clock gates stay as written
-set_dont_touch [get_cells {*.reset_meta* *.reset_sync*}]
+# Reset synchronizer stages, their scan bypass and lane clock gates stay as
+# written
+set_dont_touch [get_cells {*.reset_meta* *.reset_sync* *.u_bypass_*}]
 set_dont_touch [get_cells *.u_icg]
 
 # ------------------------------------------------------------------------------
@@ -92,6 +93,11 @@ close $copy
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+
+# Each constant output gets a tie cell of its own. With one shared tie, the
+# layout's port-buffer removal joins every constant output and scan_out port
+# into one net, which the scan stitching then has to split again.
+set_tie_cells -per_port
 
 synthesize -effort high -stages $out_dir/stages
 
