@@ -70,12 +70,6 @@ from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each through a two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axil_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives reset straight"
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
