@@ -38,6 +38,7 @@ module fbuf_splitter
   output logic                          tag_write,
   output logic [TAG_BITS-1:0]           tag_write_id,
   output tag_entry_t                    tag_write_entry,
+  output logic                          tag_shown,
 
   // AXI4 read address channel
   output logic                          m_axi_arvalid,
@@ -324,13 +325,19 @@ module fbuf_splitter
   assign ar_count_next    = ar_count + {1'b0, stage_valid} - {1'b0, ar_pop};
   assign ar_push_position = ar_count - {1'b0, ar_pop};
 
+  // tag_shown marks the first cycle in which ARVALID shows a request, which
+  // is when its tag becomes outstanding. A request reaches the head of an
+  // empty queue, or behind a pop that leaves the queue not empty. The two
+  // cases are written apart to keep ARREADY two gates from the flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       ar_count      <= 2'd0;
       m_axi_arvalid <= 1'b0;
+      tag_shown     <= 1'b0;
     end else begin
       ar_count      <= ar_count_next;
       m_axi_arvalid <= ar_count_next != 2'd0;
+      tag_shown     <= (ar_count == 2'd0) ? stage_valid : ar_pop & (ar_count[1] | stage_valid);
     end
   end
 

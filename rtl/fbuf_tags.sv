@@ -19,6 +19,10 @@ module fbuf_tags
   input  logic [TAG_BITS-1:0] write_tag,
   input  tag_entry_t          write_entry,
 
+  // Tag shown on ARVALID
+  input  logic                shown,
+  input  logic [TAG_BITS-1:0] shown_tag,
+
   // Lookup from the fill path
   input  logic                lookup_valid,
   input  logic [TAG_BITS-1:0] lookup_tag,
@@ -35,7 +39,7 @@ module fbuf_tags
   logic [TAGS-1:0]     outstanding;
   logic [TAGS-1:0]     claim_mask;
   logic [TAGS-1:0]     release_mask;
-  logic [TAGS-1:0]     write_mask;
+  logic [TAGS-1:0]     show_mask;
   logic                release_hit;
 
   // Find-first tree, one level a tag bit
@@ -114,15 +118,21 @@ module fbuf_tags
   // Tag state
   // ---------------------------------------------------------------------------
 
-  // A tag is free, offered, on its way to the table, or outstanding. The beat
-  // of an outstanding tag clears it in its lookup cycle, so a second beat with
-  // the same ID in the next cycle is dropped.
+  // A tag is free, offered, written to the table, or outstanding. It becomes
+  // outstanding only from the first cycle ARVALID shows it, because a beat
+  // with its ID before then is stray and must leave the tag and its entry
+  // alone. The bit is looked up in the cycle after the R handshake, so it
+  // holds every show up to and including the handshake cycle.
+  //
+  // The beat of an outstanding tag clears it in its lookup cycle, so a second
+  // beat with the same ID in the next cycle is dropped. A show wins over a
+  // release of the same tag, since that release comes from a stray beat.
   assign release_hit = lookup_valid & outstanding[lookup_tag];
 
   for (genvar t = 0; t < TAGS; t++) begin : gen_tag
     assign claim_mask[t]   = load & (found_tag == TAG_BITS'(t));
     assign release_mask[t] = lookup_valid & (lookup_tag == TAG_BITS'(t));
-    assign write_mask[t]   = write & (write_tag == TAG_BITS'(t));
+    assign show_mask[t]    = shown & (shown_tag == TAG_BITS'(t));
   end
 
   always_ff @(posedge clk) begin
@@ -132,8 +142,8 @@ module fbuf_tags
       tags_in_use <= 9'd0;
     end else begin
       free_map    <= (free_map & ~claim_mask) | (release_mask & outstanding);
-      outstanding <= (outstanding & ~release_mask) | write_mask;
-      tags_in_use <= tags_in_use + {8'd0, write} - {8'd0, release_hit};
+      outstanding <= (outstanding & ~release_mask) | show_mask;
+      tags_in_use <= tags_in_use + {8'd0, shown} - {8'd0, release_hit};
     end
   end
 

@@ -101,6 +101,7 @@ module tempest_fbuf
   logic                          tag_write;
   logic [TAG_BITS-1:0]           tag_write_id;
   tag_entry_t                    tag_write_entry;
+  logic                          tag_shown;
   logic [POINTER_BITS*LANES-1:0] release_pointer;
   logic [LANES-1:0]              lane_hold;
   logic [LANES-1:0]              list_push;
@@ -192,6 +193,7 @@ module tempest_fbuf
     .tag_write        (tag_write),
     .tag_write_id     (tag_write_id),
     .tag_write_entry  (tag_write_entry),
+    .tag_shown        (tag_shown),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
     .m_axi_arid       (m_axi_arid),
@@ -210,6 +212,8 @@ module tempest_fbuf
     .write        (tag_write),
     .write_tag    (tag_write_id),
     .write_entry  (tag_write_entry),
+    .shown        (tag_shown),
+    .shown_tag    (m_axi_arid),
     .lookup_valid (lookup_valid),
     .lookup_tag   (lookup_tag),
     .lookup_hit   (lookup_hit),
