@@ -18,37 +18,64 @@ or stray), fill, head advance, read, shrink, free-line credit return, list
 entry push and pop, and lane enable clear. A message that the receiving state
 does not expect stops the check with an error.
 
-``make model`` (``model/model.mk``) builds and runs the model in
-``build/model/`` and then runs every broken variant as an expected failure.
-It installs nothing and fails when rumur or gcc is missing, when a run
+The pipeline model (``model/fbuf_pipeline.m``) describes the fill path and
+lane 0 of the lane pipeline cycle by cycle. One rule is one ``clk`` cycle and
+updates every register at once from inputs chosen for that cycle: an R beat
+or none and its tag, a read or none and its offset, and a shrink or none. It
+holds the tag table, the completion bitmaps, the alloc, head, read base and
+release pointers, the read port register with its registered ready, the
+skid buffer with the slot and window check of each read, the shrink port
+register and the delayed release. Only the stalls and bypasses of the
+specification are modelled: a fill holds the lane's banks for its cycle and
+the read waits, the head passes up to four contiguous completed lines a
+cycle, reads and shrinks are accepted in the cycle after their port
+transfer, and the release waits for every read accepted before the shrink to
+pass the bank stage. Every read carries the edge expected at acceptance and
+is compared with what the banks return.
+
+``make model`` (``model/model.mk``) builds and runs both models in
+``build/model/`` and then runs every broken variant of each as an expected
+failure. It installs nothing and fails when rumur or gcc is missing, when a run
 reports an error, or when a run does not finish within 300 s.
 
 2. Size
 =======
 
-The model is run at the smallest size at which requests collide. The sizes
-are listed below.
+Both models are run at the smallest size at which requests collide. The
+sizes are listed below.
 
-=====================  =========  ==============================
-item                   model      block
-=====================  =========  ==============================
-lanes                  2          8
-line slots a lane      4          256
-read tags              4          256
-edges a line           2          8
-list queue a lane      2          32
-lists in a run         3          unbounded
-credit threshold       1          0 to 256
-=====================  =========  ==============================
+=====================  ==========  ==========  ==============================
+item                   messages    pipeline    block
+=====================  ==========  ==========  ==============================
+lanes                  2           2           8
+line slots a lane      4           4           256
+read tags              4           4           256
+edges a line           2           1           8
+skid buffer a lane     none        2           2 in the RTL
+list queue a lane      2           none        32
+lists in a run         3           unbounded   unbounded
+error responses        1           0           unbounded
+credit threshold       1           none        0 to 256
+=====================  ==========  ==========  ==============================
 
 The three lists have 3, 2 and 2 lines, start at slots 1, 1 and 0 and end at
 slots 0, 1 and 0. Seven lines over two rings of four make a ring wrap and a
 slot reuse reachable, and a disabled lane 0 lets lane 1 hold all four tags.
 
+In the pipeline model the splitter requests a line whenever a lane has a free
+slot and a tag is free, lanes in round-robin order, so every slot is reused
+as soon as the release allows. Lane 1 takes no reads and no shrinks. It holds
+tags and uses the fill path until its ring is full, and lane 0 then runs on
+alone. A read of lane 0 asks for the oldest line (offset 0) or the newest
+line of a full ring (offset 3), which lies past the window until the ring is
+full, and a shrink asks for one line. Tags form a scalarset, so states
+that differ only in tag numbers are counted once.
+
 3. Properties
 =============
 
-The checks are listed below with the error each one reports.
+The checks of the message model are listed below with the error each one
+reports.
 
 ====================  ======================================================
 property              error
@@ -73,20 +100,66 @@ Deadlock is checked as a stuck state (rumur ``--deadlock-detection stuck``).
 Every counter in the model only moves forward, so no cycle without progress
 exists, but a livelock is not checked as such.
 
+The checks of the pipeline model are listed below.
+
+====================  ======================================================
+property              error
+====================  ======================================================
+tag ownership         ``tag allocated twice``, ``one tag a slot``, ``beat for
+                      a tag not outstanding``
+slot ownership        ``slot allocated twice``, ``slot filled while not
+                      allocated``, ``slot refilled under a pending read``,
+                      ``line released under a pending read``, ``line
+                      released while not complete``, ``visible line not
+                      complete``, ``read base outside release to head``
+bank port             ``bank read and written in one cycle``
+data                  ``fill data is not the line allocated to the slot``,
+                      ``read accepted for a line not in the window``,
+                      ``read result differs from the edge fixed at
+                      acceptance``
+order                 ``accepted read lost``, ``read data without a read``,
+                      ``one result per accepted read``
+deadlock              ``outstanding work can complete``
+====================  ======================================================
+
+A line is named by its alloc pointer with the wrap bit, and a fill writes
+that name into the bank, so a read of a refilled slot returns a different
+line. The expected result of a read (the line at read base plus offset, or
+the null edge past the window) is fixed when the read is accepted and travels
+with it through the skid buffer, so a result that changes with a fill stall
+is an error. The one-result check counts reads from the port transfer to the
+bank read.
+
+Because the clock rule can fire in every state, a stuck state cannot occur,
+and deadlock is checked by an invariant instead. A cycle without inputs only
+moves pointers forward and empties registers, so a run of such cycles always
+ends in a quiet state: no fill in the fill path, no read or shrink in the
+port registers or the skid buffer, no release waiting, no line request
+possible and no head advance. Every quiet state in which no beat is left to
+return must have no work outstanding (no tag outstanding and every line up
+to the alloc pointer visible). Together with the search, which takes every
+cycle without inputs and every beat, this shows that some sequence of inputs
+completes the outstanding work from every reachable state. That cycles
+without inputs always reach a quiet state is argued from the model and not
+checked by it.
+
 4. Results
 ==========
 
-The plan behaviour was run with ``make model`` on this machine (2 threads).
-The result is shown below.
+The plan behaviour of both models was run with ``make model`` on this
+machine (2 threads). The results of that run are shown below.
 
 =================  ==========  =============  ========  =========
 model              states      rules fired    time      result
 =================  ==========  =============  ========  =========
-message model      6,267,117   38,243,125     153 s     no error
+message model      6,267,117   38,243,125     154 s     no error
+pipeline model     1,887,147   20,128,430     199 s     no error
 =================  ==========  =============  ========  =========
 
-Every broken variant fails with its own error. The expected-failure runs are
-shown below (same run).
+The whole ``make model`` run took 8 min 47 s, with other jobs loading the
+machine. Every broken variant of the message model fails with its own
+error. Its expected-failure runs are shown below (an earlier run of
+``make model``).
 
 =====  ======================================================  ==========  =======
 flaw   error reported                                          states      time
@@ -102,11 +175,46 @@ flaw   error reported                                          states      time
 9      stray beat taken as a fill                              71          0 s
 =====  ======================================================  ==========  =======
 
+The broken variants of the pipeline model are listed below with their
+results in the same run as the table above.
+
+====  ================================================================  =====================================================  ======  ====
+flaw  change                                                            error reported                                         states  time
+====  ================================================================  =====================================================  ======  ====
+1     a shrink frees its lines in its acceptance cycle                  line released under a pending read                     533     0 s
+2     a read takes its slot from the read base when it leaves the skid  read result differs from the edge fixed at acceptance  4,997   0 s
+3     the head steps over one incomplete line ahead of a completed one  visible line not complete                              14,427  1 s
+4     a fill does not stall the read of its lane                        bank read and written in one cycle                     49      0 s
+5     the head passes the last line of a run only with a line after it  outstanding work can complete                          88,673  7 s
+====  ================================================================  =====================================================  ======  ====
+
 A first draft with four lists, a fill queue between the fill path and the
 lane and separate head advance and credit return steps passed 26 million
 states in 600 s without finishing, and was cut down to the size above.
 Checking "every list completes" as a rumur liveness property took longer than
 the state search itself, so it was replaced by the stuck-state check.
+
+The pipeline model was cut down several times before it finished within
+300 s. The search rate is low (5,000 to 7,000 states a second a thread),
+because every rule updates the whole pipeline. The drafts are listed below.
+
+======================================================  ================================================
+draft                                                   result
+======================================================  ================================================
+two edges a line, read offsets 0 to 8, shrinks of 0     more than 0.8 M states and a growing queue after
+to 4 lines, both lanes reading and shrinking            600 s
+one edge a line, tags as a scalarset, shrinks of 1      more than 2.8 M states and 1.1 M queued after
+line, lane 1 without reads or shrinks                   300 s
+read offsets 0, 3 and 4, result compared at the bank    more than 3.9 M states and 1.2 M queued after
+read instead of an output register                      300 s
+R register and tag read in one stage, one error         1.8 M states and 1.07 M queued after 280 s
+response in a run                                       (one thread)
+the same without error responses                        more than 2.4 M states, time-out in ``make
+                                                        model``
+read offsets 0 and 3, deadlock as a rumur liveness      search done, liveness proof 1.7 M states short
+property                                                at 300 s
+deadlock as the quiet-state invariant                   finishes (the table above)
+======================================================  ================================================
 
 5. Decisions
 ============
@@ -139,6 +247,27 @@ The model forced the decisions below. The specification must state each one.
 * End-of-list is set only on the record at the last valid slot of a list's
   last line, also when that line is an error line of null edges.
 
+The pipeline model forced the decisions below.
+
+* A read accepted in the same cycle as a shrink is a read before the shrink.
+  It uses the old read base, and the release waits for it.
+* A read has passed the bank stage at the end of the cycle in which its
+  address enters the banks. The release can take effect at the end of that
+  same cycle, because a fill of a freed slot cannot reach the banks before the
+  next one.
+* The release waits for every read accepted before the shrink, window misses
+  included, so it needs only a count of the reads ahead and no window
+  information.
+* ``lane_rd_ready`` for the next cycle is 1 only when the reads left in the
+  skid buffer after this cycle, plus one read that may be transferred in this
+  cycle, come to at most one. With that rule two skid entries hold every
+  accepted read through any run of fills, and no accepted read is lost.
+* The head reads the completion bitmap as registered at the start of the
+  cycle. A line whose bank write and bitmap set are in cycle 3 is passed in
+  cycle 4 at the earliest, with no bypass from the fill to the head.
+* The tag becomes free at the end of the cycle in which its fields are read,
+  so a request in the next cycle can reuse it.
+
 6. Testbench cases
 ==================
 
@@ -167,18 +296,58 @@ Case M9 was found against the first draft of the model, which looked up the
 outstanding bit after the R register. The other cases are the counterexamples
 of the broken variants that ``make model`` runs as expected failures.
 
+The cases of the pipeline model are listed below.
+
+====  ====  ================================================================  =========================================
+case  flaw  stimulus                                                          check
+====  ====  ================================================================  =========================================
+P1    1     lane ring full and visible, a read of offset 0 and a shrink of    the read returns the old line, no AR for
+            one line in the same port cycle, a fill to the lane in the        the freed slot before the read has
+            acceptance cycle, the other lines returned at once                passed the bank stage
+P2    2     a read of offset 0 and a shrink of one line in the same port      the same edge (the line before the
+            cycle, run once with a fill to the lane in the acceptance cycle   shrink) with and without the stall
+            and once without
+P3    3     the beats of the second and third lines of the ring before the    ``lane_visible_lines`` stays 0 until the
+            first                                                             first line is filled, a read of offset
+                                                                              0 returns the null edge and counts a
+                                                                              window miss
+P4    4     a read in every cycle while four fills to the lane arrive back    each fill delays the read by one cycle,
+            to back                                                           ``lane_rd_ready`` falls, one data pulse
+                                                                              for each read, in order, right edges
+P5    5     a burst of lines on a lane that ends, with no more traffic        the last line of the burst becomes
+                                                                              visible within the fill latency
+====  ====  ================================================================  =========================================
+
 7. Not covered
 ==============
 
 The items below are not checked, and must be covered by the testbench.
 
-* The cycle-by-cycle fill and scoreboard pipeline model (``fbuf_pipeline``)
-  was not written in this step. Its properties (bank stall by a fill, head
-  advance of up to four lines in one cycle, the read pipeline with its saved
-  base, the delayed release timing, and that a stall does not change the
-  edge returned) are not model-checked.
-* The message model keeps one outstanding read a lane, so the read skid
-  buffer and back-to-back reads are not covered.
+* The message model keeps one outstanding read a lane. Back-to-back reads
+  and the skid buffer are covered only by the pipeline model, on lane 0.
+* The pipeline model has no error responses. A run with one error response
+  did not finish within 300 s, so error lines are covered only by the message
+  model.
+* In the pipeline model the R register and the tag read are one stage, so a
+  fill reaches the banks two cycles after its beat instead of three. The
+  select and output registers after the banks are left out, and a read is
+  compared as it leaves the banks.
+* Lane 1 of the pipeline model takes no reads and no shrinks and fills its
+  ring once. Reads use offsets 0 and 3 only, so a miss past the ring whose
+  slot aliases a line in the window is not modelled. Shrinks are of one line,
+  and a line holds one edge, so the 8:1 edge select and a clamp of more than
+  one line are not modelled.
+* At four lines a lane the head advance limit of four lines a cycle equals
+  the ring and never binds, so the limit itself is not checked.
+* With FLAW 1 the pipeline model fails on the release rule itself. At four
+  lines a lane a refill of the freed slot needs more fills to the lane than
+  the ring holds to overtake a stalled read, so the data check alone may not
+  catch that bug at this size. This was reasoned and not run. In the block a
+  fill in every cycle stalls a read without bound.
+* The pipeline model's splitter always has lines to request, and a beat can
+  come in the cycle after its request. List boundaries, credit thresholds,
+  the list port, end-of-list flags, stray beats, lane enables, clock gates,
+  reset and the counters are left to the message model and the testbench.
 * Reset, AXI4-Lite registers, credit thresholds other than 1, degree-0
   descriptors, re-enabling a lane, the descriptor queue and AR backpressure
   are left out.
