@@ -227,7 +227,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Fill path: R register, tag lookup, line register
+-- Fill path: beat lookup and line register
 -- ----------------------------------------------------------------------------
 
 procedure fill_path(beat_valid : boolean; beat : tag_t; bad : boolean);
