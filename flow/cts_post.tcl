@@ -67,7 +67,9 @@ dict for {net_name names} $taps {
     set target [expr {$sum / max(1, [llength $sinks]) - $advance}]
 
     set tap_net $gate_net
-    set best [expr {abs([arrival [get_pins [[$gate_net getFirstOutput] getInst]/GCLK]] - $target)}]
+    set gate [$gate_net getFirstOutput]
+    set gate_pin [get_pins "[[$gate getInst] getName]/[[$gate getMTerm] getName]"]
+    set best [expr {abs([arrival $gate_pin] - $target)}]
     foreach buffer $buffers {
         set gap [expr {abs([arrival [get_pins [$buffer getName]/Y]] - $target)}]
         if {$gap < $best} {

@@ -16,6 +16,27 @@ set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_w  [$master getWidth]
 
+# Taps step around the cell-free strips in front of macro pins.
+set blocked {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc clear_spot {x y width height site row_x0 row_x1 blocked} {
+    foreach zone $blocked {
+        lassign $zone x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+            set right [expr {$row_x0 + (($x1 - $row_x0 + $site - 1) / $site) * $site}]
+            if {$right + $width <= $row_x1} {
+                return $right
+            }
+            return [expr {$row_x0 + (($x0 - $width - $row_x0) / $site) * $site}]
+        }
+    }
+    return $x
+}
+
 set count 0
 foreach row [$block getRows] {
     set site    [[$row getSite] getWidth]
@@ -31,10 +52,15 @@ foreach row [$block getRows] {
     }
     lappend places $last
 
-    foreach at $places {
+    set taken {}
+    foreach at [lsort -unique -integer $places] {
+        set x [clear_spot [expr {[$box xMin] + $at * $site}] [$box yMin] $tap_w [$box dy] \
+                   $site [$box xMin] [$box xMax] $blocked]
+        if {$x < [$box xMin] || [lsearch -exact $taken $x] >= 0} continue
+        lappend taken $x
         set inst [odb::dbInst_create $block $master "TAP_[incr count]"]
         $inst setOrient [$row getOrient]
-        $inst setLocation [expr {[$box xMin] + $at * $site}] [$box yMin]
+        $inst setLocation $x [$box yMin]
         $inst setPlacementStatus LOCKED
     }
 }
