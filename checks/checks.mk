@@ -64,3 +64,53 @@ scanshift:
 	        tail -n 5 $(SCANSHIFT_DIR)/scan_shift.log; \
 	        echo "FAIL  scan shift (exit $$status), log $(SCANSHIFT_DIR)/scan_shift.log"; exit 1; \
 	    fi
+
+# ------------------------------------------------------------------------------
+# Targets outside sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: targets
+
+TARGETS_DIR                      ?= $(BUILD)/checks/targets
+TARGETS_DEF                      ?= $(BUILD)/flow/final/$(TOP).def
+TARGETS_NETLIST                  ?= $(BUILD)/flow/final/$(TOP).v
+TARGETS_FLOORPLAN_DEF            ?= $(BUILD)/flow/floorplan/$(TOP).def
+TARGETS_PLACE_DEF                ?= $(BUILD)/flow/place/$(TOP).def
+TARGETS_LOGS                     ?= $(BUILD)/flow/work/logs/asap7/$(TOP)/base
+TARGETS_SPEF_SS                  ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+TARGETS_SPEF_FF                  ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+TARGETS_LATE_SDC                 ?= constraints/late_change.sdc
+TARGETS_SLVT_PCT                 ?= 32
+TARGETS_HOLD_AREA_PCT            ?= 7
+TARGETS_START_UTILIZATION_PCT    ?= 60
+TARGETS_START_UTILIZATION_TOLERANCE ?= 1
+TARGETS_LATE_BUDGET              ?= 1500
+
+TARGETS_ENV = FLOW_HOME=$(FLOW_HOME) TARGETS_DIR=$(TARGETS_DIR) TARGETS_DEF=$(TARGETS_DEF) \
+              TARGETS_FLOORPLAN_DEF=$(TARGETS_FLOORPLAN_DEF) TARGETS_PLACE_DEF=$(TARGETS_PLACE_DEF) \
+              TARGETS_LOGS=$(TARGETS_LOGS) TARGETS_SPEF_SS=$(TARGETS_SPEF_SS) TARGETS_SPEF_FF=$(TARGETS_SPEF_FF) \
+              TARGETS_LATE_SDC=$(TARGETS_LATE_SDC) TARGETS_HOLD_AREA_PCT=$(TARGETS_HOLD_AREA_PCT) \
+              TARGETS_START_UTILIZATION_PCT=$(TARGETS_START_UTILIZATION_PCT) \
+              TARGETS_START_UTILIZATION_TOLERANCE=$(TARGETS_START_UTILIZATION_TOLERANCE) \
+              TARGETS_LATE_BUDGET=$(TARGETS_LATE_BUDGET)
+
+# Port register skew is sign-off's clocks check and is not repeated here. The
+# layout and each mode run in sessions of their own, side by side, and the
+# verdict reads what they wrote. A limit given on the command line (for
+# example TARGETS_LATE_BUDGET=100) makes its line fail.
+targets:
+	@rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
+	@for file in $(TARGETS_DEF) $(TARGETS_NETLIST) $(TARGETS_FLOORPLAN_DEF) $(TARGETS_PLACE_DEF); do \
+	    test -f $$file || echo "missing $$file"; \
+	done
+	@$(PYTHON) checks/netlist_cells.py $(TARGETS_NETLIST) --top $(TOP) --max-slvt-pct $(TARGETS_SLVT_PCT) \
+	    > $(TARGETS_DIR)/slvt.log 2>&1 || true
+	@env $(TARGETS_ENV) TARGETS_ROLE=layout openroad -no_init -threads 1 -exit checks/targets.tcl \
+	    > $(TARGETS_DIR)/layout.log 2>&1 & \
+	env $(TARGETS_ENV) TARGETS_ROLE=func TARGETS_SDC=constraints/func.sdc \
+	    openroad -no_init -threads 1 -exit checks/targets.tcl > $(TARGETS_DIR)/func.log 2>&1 & \
+	env $(TARGETS_ENV) TARGETS_ROLE=shift TARGETS_SDC=constraints/shift.sdc \
+	    openroad -no_init -threads 1 -exit checks/targets.tcl > $(TARGETS_DIR)/shift.log 2>&1 & \
+	wait
+	@env $(TARGETS_ENV) TARGETS_ROLE=verdict openroad -no_init -exit checks/targets.tcl 2>&1 \
+	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components of'
