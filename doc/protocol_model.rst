@@ -222,9 +222,13 @@ deadlock as the quiet-state invariant                   finishes (the table abov
 The model forced the decisions below. The specification must state each one.
 
 * The outstanding check of an R beat uses the tag state in the cycle the beat
-  is captured. A beat captured before (or in the same cycle as) the AR
-  handshake of its ID is stray, is dropped and is counted, even though the
-  tag is outstanding by the time the beat reaches the tag RAM.
+  is captured, and a tag is outstanding from the first cycle in which
+  ``m_axi_arvalid`` shows its ID (Tempest-FBUF Interface, section 4.2). A
+  beat captured before that cycle is stray, is dropped and is counted, even
+  though the tag is allocated and may be outstanding by the time the beat
+  reaches the tag RAM. The model runs the AR as shown and handshaken in one
+  step, so the cycle between the first show and the handshake is not
+  modelled.
 * A tag returns to the free pool only after the fill path has read its tag
   fields, so that a new request never overwrites the entry of a beat in
   flight.
@@ -288,8 +292,8 @@ M5    5     second line of a lane completes before the first                  no
 M6    6     lists of several lines starting at slot 1, ending at slot 0       end-of-list only on the last edge
 M7    7     two lists queued on one lane before the first pop                 list port in assignment order
 M8    8     RRESP error on the first, middle and last line of a list          null edges, end-of-list kept, list done
-M9    9     stray R beat with the ID of the next AR, in the cycle before the  beat dropped and counted, the real beat
-            AR handshake                                                      fills the line
+M9    9     stray R beat with the ID of the next AR, before the first cycle  beat dropped and counted, the real beat
+            in which m_axi_arvalid shows that ID                              fills the line
 ====  ====  ================================================================  =========================================
 
 Case M9 was found against the first draft of the model, which looked up the
