@@ -292,8 +292,8 @@ M5    5     second line of a lane completes before the first                  no
 M6    6     lists of several lines starting at slot 1, ending at slot 0       end-of-list only on the last edge
 M7    7     two lists queued on one lane before the first pop                 list port in assignment order
 M8    8     RRESP error on the first, middle and last line of a list          null edges, end-of-list kept, list done
-M9    9     stray R beat with the ID of the next AR, before the first cycle  beat dropped and counted, the real beat
-            in which m_axi_arvalid shows that ID                              fills the line
+M9    9     stray R beat with the ID of the next AR, before the first         beat dropped and counted, the real beat
+            cycle in which m_axi_arvalid shows that ID                        fills the line
 ====  ====  ================================================================  =========================================
 
 Case M9 was found against the first draft of the model, which looked up the
