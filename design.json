@@ -51,7 +51,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ooo_errors",
+      "+test=hub",
+      "+test=short_lists",
+      "+test=lane_disable",
+      "+test=shrink_race",
+      "+test=regs",
+      "+test=resets",
+      "+test=xcheck",
+      "+test=ooo_errors +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
