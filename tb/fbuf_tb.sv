@@ -209,6 +209,7 @@ module fbuf_tb;
   bit      offer_in_reset = 0;
   longint  core_first_ready = -1;
   longint  axil_first_ready = -1;
+  int      axil_steps_since_rise = 0;
   bit      offer_after_reset = 0;
 
   // In test mode the reset pins drive the reset pipeline directly, past the
@@ -874,6 +875,12 @@ module fbuf_tb;
       return;
     end
 
+    axil_steps_since_rise++;
+    if (axil_first_ready < 0 && s_axil_awready === 1'b1 && rst_n && core_rise < axil_rise) begin
+      axil_first_ready = cycle;
+      $display("register port first ready on the axil_clk rising edge %0d after axil_rst_n rose", axil_steps_since_rise);
+    end
+
     // write response
     s_axil_bready = rng.chance(axil_bready_percent);
     if (s_axil_bvalid === 1'b1 && live) begin
@@ -995,6 +1002,8 @@ module fbuf_tb;
     end else if (!axil_rst_n) begin
       axil_rst_n = 1;
       axil_rise = cycle;
+      axil_first_ready = -1;
+      axil_steps_since_rise = 0;
       model.registers_reset();
     end
   endfunction
@@ -1612,9 +1621,7 @@ module fbuf_tb;
   endfunction
 
   task automatic run_lane_disable();
-    descriptor_t long_list;
-    int waited;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     start_run(1);
     set_processors(MODE_STREAM, 2, 90, SHRINK_RANDOM);
 
@@ -1633,6 +1640,26 @@ module fbuf_tb;
 
     park_and_disable(0, 3200);
     park_and_disable(2, 8 * rng.range(300, 500));
+
+    // a disabled, idle lane holding 2^k filled lines, read only after a wait
+    for (int k = 0; k <= 8; k++) begin
+      int lane;
+      lane = (k + 2) % LANES;
+      write_register(REG_LANE_ENABLE, 32'(1) << lane);
+      processor_read_percent[lane] = 0;
+      processor_shrink_policy[lane] = SHRINK_NEVER;
+      send_list(8 << k, 1);
+      while (!(model.ar_expected_total == 0 && memory_pending.size() == 0 && !beat_valid && work[lane].size() > 0 &&
+               lane_visible(lane) == (1 << k)))
+        tick();
+      write_register(REG_LANE_ENABLE, 32'h00);
+      tick(40);
+      processor_read_percent[lane] = 100;
+      processor_shrink_policy[lane] = SHRINK_AT_ONCE;
+      wait_drained(3000);
+    end
+    write_register(REG_LANE_ENABLE, 32'hFF);
+    check_all_registers();
   endtask
 
   // A lane disabled in the middle of a long list while the other lanes hold
