@@ -82,8 +82,12 @@ The register map places the per-lane registers 32 bytes apart, so it holds
 eight lanes. A build with ``LANES`` = 9 needs a wider map, and none is defined
 here.
 
-**[To be completed: synthesis of the full-size block with LANES = 8 gives N
-cells.]**
+The first synthesis of the full-size block with ``LANES`` = 8 gave 74,871
+cells, 18,960 of them flip-flops, and 10,009 um2 of standard cells (run S1).
+The scan flops, the clock tree and repair bring that to about 113,000 placed
+cells (run R1), which is the size the layout and sign-off are planned for.
+``LANES`` stays at 8: the register map addresses no more lanes, and fewer
+lanes would not carry the tile's edge rate.
 
 
 3. Operation
@@ -354,10 +358,14 @@ and the two resets may be asserted together or in either order.
 6.3 First transfer after reset
 ------------------------------
 
-**[To be completed from the RTL: after rst_n rises, the first transfer on a
-core port can complete on the Nth rising edge of clk, and after axil_rst_n
-rises the first AXI4-Lite transfer can complete on the Nth rising edge of
-axil_clk.]**
+After ``rst_n`` rises, the readys of the core ports rise after the 4th rising
+edge of ``clk``, and the first transfer on a core port can complete on the 5th.
+After ``axil_rst_n`` rises, alone or with ``rst_n``, the first AXI4-Lite
+transfer can complete on the 5th rising edge of ``axil_clk``. After ``rst_n``
+alone, the first AXI4-Lite transfer can complete on the 6th or 7th rising edge
+of ``clk``, depending on which ``clk`` edges carry an ``axil_clk`` edge. In
+test mode, where the synchronizers are bypassed, both first transfers can
+complete on the 3rd rising edge of their clock.
 
 An access offered in the first cycle after a reset ends waits until its ready
 rises and is then served as usual. A read taken right after ``rst_n`` finds an
