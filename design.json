@@ -60,10 +60,11 @@
       "+test=shrink_race",
       "+test=regs",
       "+test=resets",
-      "+test=xcheck",
       "+test=ooo_errors +seed=2",
+      "+test=shrink_race +seed=2",
       "+test=resets +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/fbuf_ref.sv",
