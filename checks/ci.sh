@@ -31,10 +31,10 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Function: lock, design, bench, mutants
+# Function: lock, design, bench, coverage, mutants
 # ------------------------------------------------------------------------------
 
-step function signoff run "$config" --only lock,design,bench
+step function signoff run "$config" --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Implementation at full size
@@ -45,6 +45,8 @@ step route make route
 step flowcheck make flowcheck
 step placecheck make placecheck
 step early make early
+step scanshift make scanshift
+step targets make targets
 step equiv make equiv
 
 echo

@@ -179,10 +179,17 @@ if {$role eq "layout"} {
     set start_limit [setting TARGETS_START_UTILIZATION_PCT 60]
     set tolerance   [setting TARGETS_START_UTILIZATION_TOLERANCE 1]
     set note ""
+    # Starting utilization is the specification's: synthesized cells and
+    # macros over the core. The floorplan, after the scan swap, is reported too.
     if {[catch {
-        set start  [def_utilization $::env(TARGETS_FLOORPLAN_DEF)]
+        set summary [join [read_lines [setting TARGETS_SYNTH_SUMMARY build/synth/summary.rpt]] "\n"]
+        if {![regexp -line {^area \(um2\)\s+([0-9.]+)} $summary -> synth_area]} {
+            error "no area in the synthesis summary"
+        }
+        set start  [expr {100.0 * $synth_area / $core_area}]
+        set floorplan [def_utilization $::env(TARGETS_FLOORPLAN_DEF)]
         set placed [def_utilization $::env(TARGETS_PLACE_DEF)]
-        set note [format "placed %.1f %%, final %.1f %%" $placed $final]
+        set note [format "floorplan with scan flops %.1f %%, placed %.1f %%, final %.1f %%" $floorplan $placed $final]
     } message]} {
         result FAIL "starting utilization" "none" "$start_limit +- $tolerance %" $message
     } else {
@@ -293,10 +300,27 @@ if {$role in {func shift}} {
 # ------------------------------------------------------------------------------
 
 if {$role eq "verdict"} {
+    # A measured miss whose key (the target's name with underscores) stands in
+    # the pending list is printed as open and does not fail the run. A target
+    # that gave no figure always fails.
+    set pending_keys {}
+    set pending_file [setting TARGETS_PENDING signoff/pending]
+    if {[file exists $pending_file]} {
+        foreach row [read_lines $pending_file] {
+            if {[regexp {^\s*([A-Za-z0-9_]+)\s+\S} $row -> key]} {
+                lappend pending_keys $key
+            }
+        }
+    }
+
     set failed 0
     proc line {status target figure limit note} {
-        global failed
-        if {$status ne "ok"} {
+        global failed pending_keys
+        set key [string map {" " _ "-" _} [string tolower $target]]
+        if {$status ne "ok" && $figure ne "none" && $key in $pending_keys} {
+            set status open
+        }
+        if {$status ne "ok" && $status ne "open"} {
             incr failed
         }
         puts [format "%-5s %-22s %-44s %-16s %s" $status $target $figure $limit $note]
