@@ -46,3 +46,15 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# README picture
+# ------------------------------------------------------------------------------
+
+# A small picture of the routed layout for the README, drawn from the final DEF
+# by the layout's picture script.
+.PHONY: readme-picture
+readme-picture:
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/flow/final/$(TOP).def \
+	    PICTURE_PNG=doc/images/layout.png PICTURE_RESOLUTION=0.6 \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl

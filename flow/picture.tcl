@@ -14,6 +14,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
 read_def $::env(PICTURE_DEF)
 
 # Supply nets hide the cells at this scale.
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
