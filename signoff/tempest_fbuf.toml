@@ -97,3 +97,12 @@ names  = ["m_axi_rlast", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[
           "m_axi_rdata[32]", "m_axi_rdata[96]", "m_axi_rdata[160]", "m_axi_rdata[224]",
           "m_axi_rdata[288]", "m_axi_rdata[352]", "m_axi_rdata[416]", "m_axi_rdata[480]"]
 reason = "RLAST is always set for single beats, register addresses are word-aligned, and the block writes the end-of-list flag of every record itself"
+
+# The scan ports carry no function in the functional mode, where scan_en is 0.
+# They keep a budget of 40% of the core period there, the specification's own
+# choice, so that the scan paths stay timed and hold-repaired in both modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.284]
+output_ns = [0.0, 0.284]
