@@ -29,3 +29,9 @@ source [file join $constraints_dir ports.sdc]
 # scan_en also reaches the axil_clk flops.
 set_multicycle_path 3 -setup -end -from [get_ports scan_en]
 set_multicycle_path 2 -hold -end -from [get_ports scan_en]
+
+# test_mode is static in both modes, which sign-off holds by case analysis
+# (0 in func, 1 in shift). It reaches the lane clock gates and the reset
+# bypass only, and gets the same three cycles here.
+set_multicycle_path 3 -setup -end -from [get_ports test_mode]
+set_multicycle_path 2 -hold -end -from [get_ports test_mode]
