@@ -41,7 +41,7 @@ step function signoff run "$config" --only lock,design,bench,coverage,mutants
 # ------------------------------------------------------------------------------
 
 step synth make synth
-step route make route
+step flow make final
 step flowcheck make flowcheck
 step placecheck make placecheck
 step early make early
