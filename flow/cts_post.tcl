@@ -52,7 +52,27 @@ dict for {name net_name} $::bank_clocks {
     dict lappend taps $net_name $name
 }
 
+proc output_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The net of the tree, among the gate's output and its buffers, whose arrival
+# comes closest to the aim.
+proc closest_net {gate_net buffers aim} {
+    set best_net $gate_net
+    set best [expr {abs([arrival [output_pin [$gate_net getFirstOutput]]] - $aim)}]
+    foreach buffer $buffers {
+        set gap [expr {abs([arrival [get_pins [$buffer getName]/Y]] - $aim)}]
+        if {$gap < $best} {
+            set best $gap
+            set best_net [[$buffer findITerm Y] getNet]
+        }
+    }
+    list $best_net $best
+}
+
 set index 0
+set lanes {}
 dict for {net_name names} $taps {
     set gate_net [$block findNet $net_name]
     if {$gate_net eq "NULL"} {
@@ -64,30 +84,20 @@ dict for {net_name names} $taps {
     foreach sink $sinks {
         set sum [expr {$sum + [arrival [get_pins $sink]]}]
     }
-    set target [expr {$sum / max(1, [llength $sinks]) - $advance}]
-
-    set tap_net $gate_net
-    set gate [$gate_net getFirstOutput]
-    set gate_pin [get_pins "[[$gate getInst] getName]/[[$gate getMTerm] getName]"]
-    set best [expr {abs([arrival $gate_pin] - $target)}]
-    foreach buffer $buffers {
-        set gap [expr {abs([arrival [get_pins [$buffer getName]/Y]] - $target)}]
-        if {$gap < $best} {
-            set best $gap
-            set tap_net [[$buffer findITerm Y] getNet]
-        }
-    }
+    set aim [expr {$sum / max(1, [llength $sinks]) - $advance}]
+    set tap_net [lindex [closest_net $gate_net $buffers $aim] 0]
 
     set pins {}
     foreach name $names {
         [[$block findInst $name] findITerm clk] connect $tap_net
         lappend pins [get_pins $name/clk]
     }
-    set driver [[$tap_net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    lassign [[[$tap_net getFirstOutput] getInst] getLocation] x y
     insert_buffer -buffer_cell $::env(CTS_BANK_TAP) -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name bank_tap_[incr index] -net_name bank_tap_$index
+    set tap [[[[$block findInst [lindex $names 0]] findITerm clk] getNet] getFirstOutput]
+    set tap [$tap getInst]
 
     foreach name $names {
         set box [[[$block findInst $name] findITerm clk] getBBox]
@@ -95,8 +105,28 @@ dict for {net_name names} $taps {
             -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
             -buffer_name bank_clock_$index -net_name bank_clock_$index
     }
-    utl::info FLW 952 [format "lane tap %d on %s, %.1f ps from the aim" $index [$tap_net getName] $best]
+    dict set lanes $index [list $gate_net $buffers $aim $tap $names]
 }
+
+# The tap and bank buffers add their own delay, so each tap moves once more to
+# the net that brings the bank clock pins to the aim.
+estimate_parasitics -placement
+dict for {index lane} $lanes {
+    lassign $lane gate_net buffers aim tap names
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [arrival [get_pins $name/clk]]}]
+    }
+    set chain [expr {$sum / [llength $names] - [arrival [output_pin [[[$tap findITerm A] getNet] getFirstOutput]]]}]
+    lassign [closest_net $gate_net $buffers [expr {$aim - $chain}]] tap_net best
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $tap_net
+    $tap setLocation {*}[[[$tap_net getFirstOutput] getInst] getLocation]
+    utl::info FLW 952 [format "lane tap %d on %s, chain %.1f ps, %.1f ps from the aim" \
+        $index [$tap_net getName] $chain $best]
+}
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
