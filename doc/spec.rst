@@ -27,6 +27,9 @@ Revision  Content
 2         The late change of section 15: hold uncertainty 10 ps and data transition 120 ps, by ECO on the routed database of revision 1
 ========  ==========================================================================
 
+The RTL of revision 1 is frozen at commit 309ef2d. A later change of the RTL
+needs a reason from a report, a review or a failing test.
+
 
 1. Design
 =========
