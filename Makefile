@@ -8,6 +8,8 @@ SHELL       := /bin/bash
 TOP         := tempest_fbuf
 CONFIG      := signoff/$(TOP).toml
 BUILD       := build
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all ci signoff bench early handoff clean
 
