@@ -97,7 +97,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 0 -apply_ndr half \
                                 -root_buf BUFx24_ASAP7_75t_L \
                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-export CTS_BANK_TAP           = BUFx4_ASAP7_75t_R
+export CTS_BANK_TAP           = BUFx8_ASAP7_75t_R
 export CTS_BANK_BUFFER        = BUFx6f_ASAP7_75t_R
 
 # Banks are clocked this far ahead of their lane's flops (ps, slow corner), for
@@ -105,8 +105,9 @@ export CTS_BANK_BUFFER        = BUFx6f_ASAP7_75t_R
 export BANK_CLOCK_ADVANCE     = 50
 export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 
-# Hold repair aims 5 ps past the constraints' own 5 ps of uncertainty.
-export HOLD_SLACK_MARGIN      = 5
+# Hold repair aims 12 ps past the constraints' own 5 ps of uncertainty. With
+# 5 ps, hold at sign-off's extracted fast corner still missed by up to 3 ps.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 

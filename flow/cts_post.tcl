@@ -139,11 +139,19 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # ------------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers once the tree
-# stands, so the constraints are read again.
+# stands, so the constraints are read again. The layout constraints waive hold
+# from rst_n and axil_rst_n for their synchronizers, but in the shift mode
+# test_mode bypasses those and both resets are timed as plain inputs. The
+# waiver is taken off here, so that repair gives them their hold delay too.
+proc read_constraints {} {
+    source $::env(FLOW_SDC)
+    unset_path_exceptions -hold -from [get_ports {rst_n axil_rst_n}]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints
 
 # ------------------------------------------------------------------------------
 # Register clock delayed to the core clock
@@ -178,9 +186,7 @@ while {$gap > 10 && $added < 40} {
 }
 utl::info FLW 954 [format "%d delay buffers on axil_clk, %.1f ps left" $added $gap]
 
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
