@@ -182,11 +182,21 @@ if {$role eq "layout"} {
     # Starting utilization is the specification's: synthesized cells and
     # macros over the core. The floorplan, after the scan swap, is reported too.
     if {[catch {
-        set summary [join [read_lines [setting TARGETS_SYNTH_SUMMARY build/synth/summary.rpt]] "\n"]
-        if {![regexp -line {^area \(um2\)\s+([0-9.]+)} $summary -> synth_area]} {
-            error "no area in the synthesis summary"
+        # Liberty gives the macros less area than their LEF outlines, so the
+        # standard cells are summed from the synthesis cell report and the
+        # macros taken from the layout.
+        set synth_cells 0.0
+        set rows 0
+        foreach row [read_lines [setting TARGETS_SYNTH_CELLS build/synth/cells.rpt]] {
+            if {[regexp {^\s*\d+\s+([0-9.]+)\s+(\S+_ASAP7_75t_\S+)\s*$} $row -> area cell]} {
+                set synth_cells [expr {$synth_cells + $area}]
+                incr rows
+            }
         }
-        set start  [expr {100.0 * $synth_area / $core_area}]
+        if {$rows == 0} {
+            error "no standard cells in the synthesis cell report"
+        }
+        set start  [expr {100.0 * ($synth_cells + $macro_area) / $core_area}]
         set floorplan [def_utilization $::env(TARGETS_FLOORPLAN_DEF)]
         set placed [def_utilization $::env(TARGETS_PLACE_DEF)]
         set note [format "floorplan with scan flops %.1f %%, placed %.1f %%, final %.1f %%" $floorplan $placed $final]
