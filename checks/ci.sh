@@ -45,6 +45,7 @@ step flow make final
 step flowcheck make flowcheck
 step placecheck make placecheck
 step early make early
+step xcheck make sim-xcheck
 step scanshift make scanshift
 step targets make targets
 step equiv make equiv
