@@ -2,16 +2,16 @@ name,figure,value
 tempest_fbuf,bench_fill_latency_cycles,5
 tempest_fbuf,bench_lane_edges_per_kcycle,887
 tempest_fbuf,bench_read_latency_cycles,4
-tempest_fbuf,cell_area_um2,14426.6
+tempest_fbuf,cell_area_um2,14411.4
 tempest_fbuf,core_area_um2,93259.7
 tempest_fbuf,die_area_um2,95939.7
 tempest_fbuf,excepted_endpoints,8
 tempest_fbuf,exceptions,7
-tempest_fbuf,hold_slack_ns,-0.015935
+tempest_fbuf,hold_slack_ns,0.002338
 tempest_fbuf,max_delays_ns,2.127
 tempest_fbuf,period_ns,0.709
-tempest_fbuf,power_mw,359.534
-tempest_fbuf,setup_slack_ns,0.003664
+tempest_fbuf,power_mw,360.637
+tempest_fbuf,setup_slack_ns,-0.004782
 tempest_fbuf,synth_cells,78172
 tempest_fbuf,timed_endpoints,87906
-tempest_fbuf,wire_length_um,975867
+tempest_fbuf,wire_length_um,995405
