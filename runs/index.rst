@@ -27,6 +27,7 @@ R1     dd473ed     detailed route      112,880     -74       -9,043       -4.8  
 SO1    7f826ad     sign-off (R1)       112,880     -73       -8,239       -0.4      -         -      14,901   signoff-so1.rst
 R2     4e2bd8e     detailed route      106,779     -58       -237         +1.0      0         0      14,427   signoff-so2.rst
 SO2    34e4e53     sign-off (R2)       106,779     +3.7      -            -15.9     -         0      14,427   signoff-so2.rst
+SO3    218e6b8     sign-off (e9322bb)  -           -4.8      -27          +2.3      -         0      14,411   index.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -37,3 +38,12 @@ RTL of its commit. R2 is the first layout of the current RTL (netlist of
 78,208 cells), and SO2 its sign-off run; R2's -58 ps are the ``test_mode``
 paths that sign-off holds by case analysis. SO2's hold figure is the worst of
 both modes and three corners.
+
+SO3 is the whole sign-off run on the layout of flow commit e9322bb (denser
+M8/M9 mesh and M9 pins, register-file straps at 1.35 um, port buffers kept,
+reset inputs hold-repaired for the shift mode, 12 ps hold margin, BUFx8 bank
+taps). It passed 25 checks: IR drop fell from 4.78 % to 2.74 % on VDD and
+from 4.37 % to 2.63 % on VSS, hold rose from -15.9 ps to +2.3 ps and the bank
+tap slew from 180 ps to within 160 ps. Setup at SS fell to -4.8 ps on the lane
+read-offset inputs, which carry hold buffers, and two AXI4-Lite inputs were
+left without a port buffer; both are in the pending list.
