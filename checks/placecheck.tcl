@@ -45,8 +45,8 @@ proc setting {name} {
 
 check {[setting MIN_ROUTING_LAYER] eq "M2"}    "lowest signal layer is M2 ([setting MIN_ROUTING_LAYER])"
 check {[setting MAX_ROUTING_LAYER] eq "M7"}    "highest signal layer is M7 ([setting MAX_ROUTING_LAYER])"
-check {[setting FLOORPLAN_UTILIZATION] == 0.60} "starting utilization setting is 0.60"
-check {[setting FLOORPLAN_ASPECT] == 1.3}       "aspect setting is 1.3"
+check {[setting CORE_WIDTH] == 348.192}        "frozen core width is 348.192 um"
+check {[setting CORE_HEIGHT] == 267.84}         "frozen core height is 267.84 um"
 check {[setting SCAN_CHAINS] == 16}             "16 scan chains are asked for"
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
@@ -82,6 +82,10 @@ set core_h [um [$core dy]]
 # ------------------------------------------------------------------------------
 
 check {abs($core_w / $core_h - 1.3) < 0.01} [format "core aspect %.3f is 1.3" [expr {$core_w / $core_h}]]
+check {abs($core_w - 348.192) < 0.001 && abs($core_h - 267.84) < 0.001} \
+    [format "core %.3f x %.3f um is the frozen outline" $core_w $core_h]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check {$die_area <= 96000} [format "die area %.0f um2 is at most 96,000 um2" $die_area]
 
 # Starting utilization: the synthesized netlist's cells and macros over the core.
 set synth_area 0.0

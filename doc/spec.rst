@@ -428,24 +428,26 @@ a closed lane returns the null edge.
 -----------
 
 The outline is a rectangle 1.3 times as wide as it is high, sized so that the
-cells and macros fill 60% of the core at the start. The derivation is shown
-below.
+synthesized cells and the macros fill 60% of the core at the start. It was
+frozen with the RTL and serves both revisions. The derivation is shown below.
 
 ====================================  =====================  =====================================
 Item                                  Value                  Source
 ====================================  =====================  =====================================
-Standard cells                        about 10,000 um2       about 78,000 cells, an estimate
+Standard cells                        10,221 um2             78,172 synthesized cells
 Banks                                 44,940 um2             32 x 16.72 x 84 um
-Register files                        about 760 um2          4 macros
-Macros in all                         45,700 um2
-Core area                             92,800 um2             (10,000 + 45,700) / 0.60
-Core height                           267 um                 square root of (92,800 / 1.3)
-Core width                            347 um                 1.3 x 267
+Register files                        769 um2                4 macros
+Macros in all                         45,709 um2
+Core area                             93,217 um2             (10,221 + 45,709) / 0.60
+Core height                           267.84 um              square root of (93,217 / 1.3), to 2.16 um
+Core width                            348.192 um             1.3 x 267.84, to 0.432 um
+Die                                   352.512 x 272.160 um   2.16 um margin on every side
+Die area                              95,940 um2             limit 96,000 um2
 ====================================  =====================  =====================================
 
-The cell area is replaced by the synthesized figure before the outline is
-frozen, and the outline is then kept for both revisions. The die adds the
-same margin on every side.
+Heights are a whole number of rows (0.27 um) and M4 tracks (0.048 um), and
+widths a whole number of sites (0.054 um) and M5 tracks (0.048 um). The
+core's starting utilization is 60.0%.
 
 9.2 Banks
 ---------

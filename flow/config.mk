@@ -45,10 +45,10 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline, macro rows, channels and bands are worked out from the netlist in
-# the floorplan script. DIE_AREA and CORE_AREA are set there.
-export FLOORPLAN_UTILIZATION = 0.60
-export FLOORPLAN_ASPECT      = 1.3
+# Core outline frozen with the RTL (die 352.512 x 272.160 um). The floorplan
+# script sets DIE_AREA and CORE_AREA from it.
+export CORE_WIDTH            = 348.192
+export CORE_HEIGHT           = 267.84
 export FLOORPLAN_MARGIN      = 2.16
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl

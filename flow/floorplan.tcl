@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # floorplan.tcl
-# Outline of the block from the synthesized netlist
+# Frozen outline of the block
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -31,16 +31,13 @@ foreach inst [$block getInsts] {
 # Core and die
 # ------------------------------------------------------------------------------
 
-# Heights snap to 2.16 um, which is a whole number of rows (0.27) and of M4
-# tracks (0.048), and widths to 0.432 um, a whole number of sites (0.054) and
-# of M5 tracks (0.048). The core stays within half a percent of the target.
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect      $::env(FLOORPLAN_ASPECT)
+# The outline was frozen with the RTL, from the synthesized cell area at 60%
+# starting utilization and an aspect of 1.3, and serves both revisions. Heights
+# are whole rows and M4 tracks (2.16 um), widths whole sites and M5 tracks
+# (0.432 um).
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin      $::env(FLOORPLAN_MARGIN)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / 2.16) * 2.16}]
-set core_width  [expr {round($core_height * $aspect / 0.432) * 0.432}]
 
 set die_width   [expr {$core_width  + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

@@ -103,3 +103,13 @@ max    = 5
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------------------
+
+# Rectangle of 1.3:1 at 60% starting utilization, as laid out at RTL freeze
+# (die 95,940 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 96000
