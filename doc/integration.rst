@@ -10,9 +10,13 @@ Tempest-FBUF Integration Notes
 Tempest-FBUF is a hard block, one in each of the 16 tiles of the chip. It is
 delivered as a placed and routed macro in ASAP7, timed at 1.41 GHz on
 ``clk``, with its own power grid up to supply pins on M9. These notes give what
-the tile must provide at the block's boundary. The ports and their protocols
-are given in Tempest-FBUF Interface, and the function and budgets in
-Tempest-FBUF Specification.
+the tile must provide at the block's boundary and what the hand-off views
+contain. The ports and their protocols are given in Tempest-FBUF Interface,
+and the function and budgets in Tempest-FBUF Specification.
+
+Figures marked "views run" were read from the views that ``make views`` wrote
+from the layout of sign-off run SO3 (flow commit e9322bb). They change when
+the layout is rebuilt.
 
 
 1. Clocks
@@ -39,14 +43,31 @@ gives 41 ps for setup and 25 ps for hold (30 ps for hold in revision 2).
 In shift mode both clock pins carry the 250 MHz scan clock, with the same
 20 ps limit on their skew.
 
+The insertion delay inside the block, from each clock pin to the earliest and
+latest of its registers, is listed below. The figures are the timing models'
+clock tree paths at a clock slew of 0 ps, with the 5% derate of the
+functional constraints (views run).
+
+============  ===============  ===============
+Pin           SS, ps           FF, ps
+============  ===============  ===============
+``clk``       272.4 to 355.2   152.0 to 221.7
+``axil_clk``  335.9 to 354.6   186.0 to 195.7
+============  ===============  ===============
+
+The tile's tree must allow for these delays where it balances its own
+registers against the block's. The 20 ps limit applies at the pins and is
+unaffected by them.
+
 
 2. Resets
 =========
 
 ``rst_n`` and ``axil_rst_n`` are active low and may be asserted
-asynchronously, at any time and in either order. Each is synchronized inside
-the block in its own domain, so the tile needs no synchronizer of its own.
-Their minimum lengths are listed below.
+asynchronously, at any time, together or in either order. Deassertion may also
+come at any time. Each is synchronized inside the block in its own domain, so
+the tile needs no synchronizer of its own. Their minimum lengths are listed
+below.
 
 ===============  ======================================  ===============================
 Reset            Resets                                  Minimum low time
@@ -59,8 +80,8 @@ The memory side and the interconnect of the AXI4 read link must be reset with
 ``rst_n``, so that no response to a read issued before a core reset reaches
 the block after it. The AXI4-Lite master must be reset with ``axil_rst_n``,
 because a transfer in progress at that reset is abandoned without a response.
-The effect of each reset alone is given in Tempest-FBUF Specification,
-section 6.
+The effect of each reset alone and the first transfer after it are given in
+Tempest-FBUF Specification, section Resets.
 
 
 3. Port timing
@@ -84,6 +105,11 @@ every output loaded with 4 fF. The tile's drivers and loads must be no weaker
 and no larger, or the budgets must be agreed again. Every data port is
 registered inside the block, and no input reaches an output through logic
 alone. In shift mode every port but the clocks has a budget of 1,600 ps.
+
+The written SDC of each mode expresses the budgets with a reference pin, the
+clock pin of the register nearest the mean arrival. The tile can read them as
+they are for flat timing, or take the Liberty models, whose arcs already
+include the block's side of every port path.
 
 
 4. AXI4 read master
@@ -112,29 +138,54 @@ The AXI4-Lite slave returns OKAY on every response, so ``s_axil_bresp`` and
 5. Pins and supplies
 ====================
 
-The pins of each interface stand on one edge of the block, as listed below.
+The die is 352.512 x 272.160 um. The signal pins of each interface stand on
+one edge, as listed below (LEF abstract of the views run). Each pin is a
+shape 0.024 um wide that reaches 0.084 um into the block from the die edge.
 
-=====  ==========================================================================
-Edge   Interfaces
-=====  ==========================================================================
-North  AXI4 read master (``m_axi_``)
-South  Lane ports (``lane_``), each lane's pins below that lane, lane 0 at the west
-West   Frontier (``fr_``), AXI4-Lite (``s_axil_``), clocks, resets and scan, with the clocks at the middle
-East   None
-=====  ==========================================================================
+=====  =====  =====  ===============  =========================================================================
+Edge   Layer  Pins   Span, um         Interfaces
+=====  =====  =====  ===============  =========================================================================
+North  M5     591    x 0.8 to 300.4   AXI4 read master (``m_axi_``)
+South  M5     1,072  x 17.9 to 349.2  Lane ports (``lane_``), each lane's pins below that lane, lane 0 at the west
+West   M4     230    y 0.8 to 268.4   AXI4-Lite (``s_axil_``) to y 49.6, then scan, clocks and resets to y 217.9, then frontier (``fr_``) from y 224.4
+East   none   0
+=====  =====  =====  ===============  =========================================================================
 
-Signals inside the block use M1 to M7. M8 and M9 carry only power, and the
-block's supply pins (``VDD`` and ``VSS``) are its M9 straps, which the tile's
-grid must reach along their length. The static IR drop of 3% a rail in
-Tempest-FBUF Specification is the block's own share, from its M9 pins down to
-its cells. The drop of the tile's grid above the pins is added to it and must
-be budgeted by the tile.
+The clock pins lie at the middle of the west edge, ``clk`` at y = 137.388 um
+and ``axil_clk`` at y = 137.772 um. The reset pins and ``test_mode`` follow at
+y = 157.5 to 157.8 um. The abstract marks the clock pins as signal pins, not
+clock pins.
+
+Signals inside the block use M1 to M7, and M8 and M9 carry only power. The
+abstract keeps the block's shapes as routed, so its obstructions cover about
+94% of the outline on M1 and M2, 85% to 87% on M3 and M4, 34% to 65% on M5 to
+M7 and 43% on M8 and M9. The
+block's parasitics were extracted with no tile wires above it, so the tile
+must keep its own signals out of the outline on every layer.
+
+The supply pins are the block's M9 straps, listed below (LEF abstract of the
+views run).
+
+=======  =====  ======  ==========  =======================  ===================
+Pin      Layer  Straps  Width, um   First and last x, um     Length, um
+=======  =====  ======  ==========  =======================  ===================
+``VSS``  M9     32      1.6         4.36 to 339.16           y 2.151 to 270.009
+``VDD``  M9     32      1.6         7.56 to 342.36           y 2.151 to 270.009
+=======  =====  ======  ==========  =======================  ===================
+
+The straps of each net repeat every 10.8 um. The tile's grid must reach every
+strap from above along its length, because sign-off computed the block's drop
+with the supply fed over the whole length of the M9 straps. Run SO3 measured
+2.74% on ``VDD`` and 2.63% on ``VSS`` that way. The static IR drop of 3% a
+rail in Tempest-FBUF Specification is the block's own share, from its M9 pins
+down to its cells. The drop of the tile's grid above the pins is added to it
+and must be budgeted by the tile.
 
 
 6. Test
 =======
 
-The block has full scan in 16 chains, listed below with the modes.
+The block has full scan in 16 chains. Its modes are listed below.
 
 ============  ============  =============  ============================================
 Mode          ``scan_en``   ``test_mode``  Clocks
@@ -143,30 +194,117 @@ func          0             0              ``clk`` and ``axil_clk``
 shift         1             1              250 MHz scan clock on both clock pins
 ============  ============  =============  ============================================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the
-``axil_clk`` domain alone, and chains 0 to 14 hold the ``clk`` domain. Every
-scan flip-flop drives its successor from QN, so a chain inverts its data at
-each flip-flop, and a pattern comes out inverted after a chain of odd length.
-The length of each chain is given with the netlist. In shift mode
-``test_mode`` holds the lane clock gates open and bypasses the reset
-synchronizers, so the reset pins act directly.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
+flip-flop drives its successor from QN, so a chain inverts its data at each
+flip-flop, and a pattern comes out inverted after a chain of odd length. In
+shift mode ``test_mode`` holds the lane clock gates open and bypasses the reset
+synchronizers, so the reset pins act directly. The chain lengths of the SO3
+layout, from the layout flow's scan chain report, are listed below.
+
+============  ============  ==========  ==================
+Chains        Clock         Flops       Output
+============  ============  ==========  ==================
+0 to 13       ``clk``       1,268 each  as shifted in
+14            ``clk``       1,254       as shifted in
+15            ``axil_clk``  171         inverted
+============  ============  ==========  ==================
 
 
 7. Hand-off views
 =================
 
-The views below are built from the repository for both revisions of the block.
+7.1 Contents
+------------
 
-=============  ==================================================================
-View           Content
-=============  ==================================================================
-GDS            Full layout, standard cells and macros merged
-LEF            Abstract: outline, pins and obstructions
-Liberty        Timing model of the block at the slow and fast corners
-Netlist        Final Verilog netlist with scan chains
-SPEF           Parasitics extracted from the final layout
-SDC            Constraints of the functional and shift modes
-=============  ==================================================================
+The views of revision 1 are written into ``build/views/rev1`` and those of
+revision 2 into ``build/views/rev2``. They are listed below with the sizes of
+the views run.
 
-The SRAM macros have only a typical view, so the timing of paths through them
-is an estimate in every view.
+==============================  ============  ==============================================================
+File                            Size          Content
+==============================  ============  ==============================================================
+``tempest_fbuf.gds``            150.0 MB      Full layout, standard cells and macros merged (copy of the flow's GDS)
+``tempest_fbuf.lef``            6.0 MB        Abstract: outline, 1,893 signal pins, ``VDD`` and ``VSS``, obstructions as routed
+``tempest_fbuf_SS.lib``         4.8 MB        Timing model at SS, 0.63 V, 100 C, functional mode
+``tempest_fbuf_FF.lib``         4.8 MB        Timing model at FF, 0.77 V, functional mode
+``tempest_fbuf.v``              13.8 MB       Final netlist with scan chains (copy of the flow's netlist)
+``tempest_fbuf_SS.spef``        134 MB        Parasitics at SS, with coupling capacitances
+``tempest_fbuf_FF.spef``        134 MB        Parasitics at FF
+``tempest_fbuf_func.sdc``       0.9 MB        Functional mode, as the timer wrote it after reading ``func.sdc``
+``tempest_fbuf_shift.sdc``      0.9 MB        Shift mode, as the timer wrote it after reading ``shift.sdc``
+==============================  ============  ==============================================================
+
+Each corner's model and SPEF are written in a session that has only that
+corner's libraries loaded, so that the fast model cannot take the slow delays.
+The platform's extraction rules hold one model, so both SPEF files come from
+the same extraction and agree to rounding. The models are written from the
+functional constraints with no driving cell on ``clk`` and ``axil_clk``,
+because the tile's own tree times what drives them. They carry the 5% derate
+of those constraints. No model of the shift mode is written, so shift timing
+at the tile needs the netlist, the SPEF and the shift SDC.
+
+The clock-to-output of ``fr_ready`` in the two models is given below, at a
+clock slew of 0 ps and a load of 5.76 fF, rising (views run).
+
+==========  =========  =========
+Model       Early, ps  Late, ps
+==========  =========  =========
+SS          483.5      502.5
+FF          281.3      291.6
+==========  =========  =========
+
+7.2 SRAM macros
+---------------
+
+The SRAM macros have only a typical timing view, which serves both corners
+with a derate of 10%. No path from a port reaches a macro input, and none
+from a macro output reaches a port (SS timing of the views run), so the
+models' port arcs do not rest on the macro views. Every figure inside the
+block that can pass through a macro, such as the models' minimum period, is
+an estimate.
+
+7.3 Revision 2
+--------------
+
+Revision 2 is revision 1 after the late change of Tempest-FBUF Specification,
+section Revision 2, which only adds and resizes buffers. The outline, pins,
+macros, clock tree and grid stay as they are, so the LEF abstract has the same
+pins. Its views are written with ``late_change.sdc`` read on top of each mode,
+which changes them as listed below.
+
+=================================  ==================  ==================
+Item                               Revision 1          Revision 2
+=================================  ==================  ==================
+Hold uncertainty in each SDC       5 ps                10 ps
+Hold uncertainty between clocks    25 ps               30 ps
+Max transition in each SDC         160 ps              120 ps
+Max transition of model outputs    160 ps              120 ps
+Timing arcs                        revision 1 layout   ECO layout
+=================================  ==================  ==================
+
+No revision 2 database existed when ``make views-eco`` was first run, so the
+listed differences were read from a run on the revision 1 layout with
+``late_change.sdc`` on top. The arcs of the ECO layout itself have not been
+written or checked.
+
+7.4 Rebuilding the views
+------------------------
+
+Every view is rebuilt from the repository with the commands below, once the
+routed database exists. Each stops with the name of the first missing input
+file.
+
+===================  ===============================================  ==============
+Command              Database read                                    Views run time
+===================  ===============================================  ==============
+``make views``       ``build/flow/final`` (``VIEWS_BASE``)            54 s
+``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         43 s, on the stand-in
+===================  ===============================================  ==============
+
+``VIEWS_DIR`` moves the output folder and ``VIEWS_THREADS`` (default 4) sets
+the threads of each session. The sessions run one after another. Each target
+ends with a check that every port and supply of the database is in the LEF
+and in both models, that each model is at its corner's voltage, and that the
+FF clock-to-output is below the SS one at every registered output (989 in the
+views run). It failed, as it must, on a copy with ``fr_ready`` taken out of
+the LEF and the SS model put in place of the FF one.
