@@ -223,7 +223,7 @@ the views run.
 ==============================  ============  ==============================================================
 File                            Size          Content
 ==============================  ============  ==============================================================
-``tempest_fbuf.gds``            150.0 MB      Full layout, standard cells and macros merged (copy of the flow's GDS)
+``tempest_fbuf.gds``            150.0 MB      Layout with the standard cells merged, the SRAM macros as empty cells (copy of the flow's GDS)
 ``tempest_fbuf.lef``            6.0 MB        Abstract: outline, 1,893 signal pins, ``VDD`` and ``VSS``, obstructions as routed
 ``tempest_fbuf_SS.lib``         4.8 MB        Timing model at SS, 0.63 V, 100 C, functional mode
 ``tempest_fbuf_FF.lib``         4.8 MB        Timing model at FF, 0.77 V, functional mode
@@ -256,8 +256,9 @@ FF          281.3      291.6
 7.2 SRAM macros
 ---------------
 
-The SRAM macros have only a typical timing view, which serves both corners
-with a derate of 10%. No path from a port reaches a macro input, and none
+The kit's SRAM macros have no layout, so the GDS holds them as empty cells of
+their own names, which the chip's GDS merge must fill. They also have only a typical timing view, which serves both
+corners with a derate of 10%. No path from a port reaches a macro input, and none
 from a macro output reaches a port (SS timing of the views run), so the
 models' port arcs do not rest on the macro views. Every figure inside the
 block that can pass through a macro, such as the models' minimum period, is
