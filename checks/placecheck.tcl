@@ -309,6 +309,26 @@ foreach bterm [$block getBTerms] {
 }
 check {$misplaced == 0} "every port on its planned edge and layer ($misplaced misplaced)"
 
+# Every switching port meets a buffer first. The clock ports feed the tree's
+# root buffer.
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk axil_clk}} continue
+    if {![llength [$net getITerms]]} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        lappend bare [$bterm getName]
+    }
+}
+check {[llength $bare] == 0} "every switching port has a buffer ([llength $bare] without: [lrange $bare 0 9])"
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
