@@ -25,6 +25,7 @@ all: route
 -include flow/flow.mk
 -include model/model.mk
 -include checks/checks.mk
+-include eco/eco.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
