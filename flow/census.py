@@ -11,7 +11,7 @@ import sys
 
 KINDS = [
     ("hold", r"^hold"),
-    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_clock|axil_clk_delay)"),
+    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_clock|axil_clk_delay|lane_root|clone_\d+_lane_root)"),
     ("port", r"^(input|output|port_buffer)\d*"),
     ("scan enable", r"^scan_en"),
     ("tie", r"^tie"),
@@ -90,7 +90,10 @@ for name, master, x, y in components:
         removed -= 1
         continue
     short = name.split(".")[-1]
-    kind = next((label for label, pattern in KINDS if re.match(pattern, short)), "other")
+    if master.startswith(("TIEHI", "TIELO")):
+        kind = "tie"
+    else:
+        kind = next((label for label, pattern in KINDS if re.match(pattern, short)), "other")
     counts[kind] += 1
     by_region[region(x, y)][kind] += 1
 

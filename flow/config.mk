@@ -64,8 +64,10 @@ export MACRO_ROWS_HALO_Y     = 0.54
 export MACRO_PLACE_HALO      = 1.0 0.54
 export TAP_DISTANCE          = 40
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLOCK_ROUTING_LAYER = M5
+export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/routing_layers.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -80,6 +82,7 @@ export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export DONT_BUFFER_PORTS             = 0
+export PORT_BUFFER                   = BUFx2_ASAP7_75t_R
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
@@ -97,24 +100,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 0 -apply_ndr half \
                                 -root_buf BUFx24_ASAP7_75t_L \
                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-export CTS_BANK_TAP           = BUFx8_ASAP7_75t_R
-export CTS_BANK_BUFFER        = BUFx6f_ASAP7_75t_R
+export CTS_LANE_GATE          = ICGx3_ASAP7_75t_L
+export CTS_BANK_TAP           = BUFx12f_ASAP7_75t_L
+export CTS_BANK_BUFFER        = BUFx6f_ASAP7_75t_L
 
 # Banks are clocked this far ahead of their lane's flops (ps, slow corner), for
 # their 50 ps hold with 10 ps of uncertainty and the repair's 5 ps margin.
 export BANK_CLOCK_ADVANCE     = 50
 export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 
-# Hold repair aims 12 ps past the constraints' own 5 ps of uncertainty. With
-# 5 ps, hold at sign-off's extracted fast corner still missed by up to 3 ps.
+# Hold repair aims 12 ps past the constraints' own 5 ps of uncertainty, which
+# covers the late change's 5 ps more and the 2 to 4 ps by which sign-off reads
+# port paths worse than the routed report. Setup repair aims 10 ps past zero,
+# which covers the routed design's loss against the global route's estimate.
 export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
+export REPAIR_DONT_USE        = BUF*_ASAP7_75t_R
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/save_global_route.tcl
 export POST_FILLCELL_TCL      = $(FLOW_SCRIPTS)/save_route.tcl
 

@@ -134,6 +134,21 @@ estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
+# The scan ports' buffers are kept from here on, as the others since placement.
+set scan_port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend scan_port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+if {[llength $scan_port_buffers]} {
+    set_dont_touch [get_cells $scan_port_buffers]
+}
+utl::info FLW 963 "[llength $scan_port_buffers] scan port buffers kept"
+
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
@@ -193,6 +208,7 @@ read_constraints
 # ------------------------------------------------------------------------------
 
 hold_profile cts_before_repair
+source $::env(FLOW_SCRIPTS)/repair_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -30,7 +30,7 @@ FLOW_COMMON    = $(FLOW_CONFIG):Design $(FLOW_CONFIG):"Libraries and corners" \
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix constraints/,clocks.sdc environment.sdc ports.sdc) \
                    $(FLOW_COMMON) \
                    $(FLOW_CONFIG):Floorplan flow/floorplan.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/save_floorplan.tcl
+                   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/routing_layers.tcl
 
 floorplan: $(FLOW_NETLIST)
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/floorplan $(FLOW_OUT)/floorplan/$(TOP).odb $(FLOORPLAN_INPUTS) -- \
@@ -65,7 +65,7 @@ flow-place:
 # ------------------------------------------------------------------------------
 
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_CONFIG):"Clock tree" flow/cts_pre.tcl flow/cts_post.tcl \
-             flow/scan_reorder.tcl
+             flow/scan_reorder.tcl flow/repair_cells.tcl
 
 cts: place
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/cts $(FLOW_OUT)/cts/$(TOP).odb $(CTS_INPUTS) -- \
@@ -80,7 +80,9 @@ flow-cts:
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_CONFIG):Routing flow/save_global_route.tcl flow/save_route.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_CONFIG):Routing flow/routing_layers.tcl flow/grt_pre.tcl \
+               flow/repair_cells.tcl flow/save_global_route.tcl \
+               flow/save_route.tcl
 
 route: cts
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/route $(FLOW_OUT)/route/$(TOP).odb $(ROUTE_INPUTS) -- \
@@ -97,7 +99,8 @@ flow-route:
 # Finishing
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_CONFIG):Finishing flow/final_pre.tcl flow/save_final.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_CONFIG):Finishing flow/final_pre.tcl flow/save_final.tcl \
+               flow/clock_report.tcl
 
 final: route
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/final $(FLOW_OUT)/final/$(TOP).gds $(FINAL_INPUTS) -- \
