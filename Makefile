@@ -11,7 +11,7 @@ BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci signoff bench early handoff clean
+.PHONY: all ci signoff bench early clean
 
 all: route
 
@@ -38,8 +38,28 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
-signoff: final
-	signoff run $(CONFIG)
+# Both revisions to GDS, the sign-off command on each configuration, and the
+# project's own checks on each layout. A failure does not stop the others, and
+# the target fails if any did.
+SIGNOFF_ARGS ?= --record
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+
+signoff: final eco
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory placecheck || status=1; \
+	$(MAKE) --no-print-directory sim-xcheck || status=1; \
+	$(MAKE) --no-print-directory scanshift || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(BUILD)/eco/final/$(TOP).v \
+	    SCANSHIFT_DIR=$(BUILD)/checks/scan_eco || status=1; \
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD)/eco/final/$(TOP).def \
+	    TARGETS_NETLIST=$(BUILD)/eco/final/$(TOP).v TARGETS_DIR=$(BUILD)/checks/targets_eco \
+	    TARGETS_SPEF_SS=$(BUILD)/signoff/$(TOP)_eco/parasitics/SS.spef \
+	    TARGETS_SPEF_FF=$(BUILD)/signoff/$(TOP)_eco/parasitics/FF.spef || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
