@@ -87,10 +87,35 @@ here.
 
 The first synthesis of the full-size block with ``LANES`` = 8 gave 74,871
 cells, 18,960 of them flip-flops, and 10,009 um2 of standard cells (run S1).
-The scan flops, the clock tree and repair bring that to about 113,000 placed
-cells (run R1), which is the size the layout and sign-off are planned for.
-``LANES`` stays at 8: the register map addresses no more lanes, and fewer
-lanes would not carry the tile's edge rate.
+The netlist of the frozen RTL has 78,172 standard cells and 10,221 um2. The
+routed layout of revision 1 (run C6) has 108,185 cells without taps and fill
+and 14,522 um2, 38% more cells than synthesis. ``LANES`` stays at 8: the
+register map addresses no more lanes, and fewer lanes would not carry the
+tile's edge rate.
+
+The cells that the layout adds are listed below by kind, as the census of the
+layout (``flow/census.py``) counts them on run C6. The layout removed 2,924
+synthesized cells, mostly buffers and gates that repair rebuilt.
+
+====================  ========  ==================================================
+Kind                  Cells     Source
+====================  ========  ==================================================
+Timing repair         23,312    setup repair after placement, the tree and global
+                                routing (rebuffered, rebuilt and split logic) and
+                                slew repair
+Hold                  4,327     hold repair at 12 ps of margin, 1,008 of them in
+                                the south band on the lane inputs
+Scan enable tree      2,341     fan-out of ``scan_en`` to 19,177 scan flops
+Port buffers          1,802     one on every switching port
+Clock tree            846       tree buffers, bank taps and bank buffers, the
+                                ``axil_clk`` delay buffers
+Tie cells             309       constant macro inputs
+All added             32,937
+====================  ========  ==================================================
+
+Two thirds of the timing repair cells stand in the north and south bands, where
+the fill path, tags and splitter meet the die-wide lane buses. No logic is
+added to or removed from the design to move these counts.
 
 
 3. Operation
@@ -398,7 +423,10 @@ period, in shift mode.
 ===================
 
 Each lane's interior flip-flops and its four banks are clocked through one
-ICGx1 cell in ``fbuf_clock_gate``, whose test enable is ``test_mode``. The
+clock gate in ``fbuf_clock_gate``, whose test enable is ``test_mode``. The RTL
+writes it as ICGx1 RVT, and the layout sets it to ICGx3 LVT, the same function
+at three times the drive, so that it scales between corners as the tree
+buffers do (section 11). The
 lane's port registers, inputs and outputs, are on the ungated clock. The gate
 is open while any of the conditions below holds:
 
@@ -489,7 +517,8 @@ frontier, AXI4-Lite, clock, reset and scan pins on the west edge.
 9.4 Layers
 ----------
 
-Signals are routed on M1 to M7. M8 and M9 carry only power.
+Signals are routed on M2 to M7, and clock trunks on M5 to M7. M8 and M9 carry
+only power.
 
 
 10. Power grid
@@ -522,16 +551,70 @@ One tree from ``clk`` reaches the 36 macros and the flip-flops. Each lane's
 interior flip-flops and banks hang below that lane's clock gate. Every port
 register, the lane port registers included, is on an ungated leaf, and all
 port registers are balanced to within 30 ps of their mean arrival at every
-corner. ``axil_clk`` has its own small tree at the register block.
+corner. ``axil_clk`` has its own small tree at the register block, delayed at
+its root by a chain of BUFx2 cells to the arrival of ``clk``.
+
+The tree is built of LVT buffers with no skew on purpose. Its trunks, the nets
+that reach no register or macro, are routed on M5 to M7, whose resistance is a
+quarter of that of M2 and M3. Wire delay does not scale with the corner, so a
+branch that crosses the die on low metal keeps its delay at FF while a local
+branch speeds up, and the ungated port registers then arrive late at FF
+against the gated flops, which costs hold delay on every lane input. For the
+same reason the lane clock gates are set to LVT in the layout.
+
+The insertion delay, 350 to 380 ps at SS (run C6), is spent as listed below
+for a flop behind a lane gate, read from the worst setup path of run C6 and
+the worst hold path of run C5. The ungated flops reach the same arrival
+through six levels of the die-wide tree. Every port path pays the 5% derate on
+the whole latency at both ends, so 100 ps of latency costs about 10 ps of
+setup at SS and 5 ps of hold at FF on the port paths. Settings that should
+have made the tree shallower (a slower slew aim and larger sink clusters, runs
+C3 and C4) did not shorten it.
+
+====================================  ===========  ===========
+Segment                               SS           FF
+====================================  ===========  ===========
+Port to the lane gate (3 levels)      140 ps       77 ps
+Lane gate                             35 ps        18 ps
+Lane tree (4 levels)                  177 ps       97 ps
+All                                   352 ps       192 ps
+====================================  ===========  ===========
+
+Every clock net is held to 120 ps of transition at SS, the limit of revision
+2, since the late change freezes the tree. Run C6's slowest clock pin reads
+90 ps.
 
 Each bank input has a 50 ps hold requirement, on 4,416 pins (138 a bank).
 The banks are clocked ahead of the flip-flops that drive them, from an earlier
-tap added after the tree is built. The advance is sized for the hold
+tap added after the tree is built. A BUFx12f LVT tap hangs on the net of the
+lane's tree whose arrival is closest to the aim, and a BUFx6f LVT buffer
+stands at each bank clock pin. The advance is sized for the hold
 requirement, the 10 ps hold uncertainty of revision 2 and 5 ps of margin, less
 the fastest clock-to-output and wire delay of the drivers: 50 + 10 + 5 - 30 =
 about 35 ps, which is an estimate from typical cell delays. The advance also
 adds to the time of the bank read path. Hold buffers must stay under 7% of the
 cell area.
+
+The advance reached in run C6 is listed below (the mean arrival of the lane's
+flops less that of its banks, late at SS and early at FF). No bank input has a
+hold buffer. Before run C5 the tap chain of RVT cells took up to 220 ps, more
+than the lane tree gives from its gate, so three lanes could not reach the
+aim of 50 ps. With the LVT gate and tap cells every lane reaches it at SS,
+but a tap can only hang on one of the tree's nets, so five lanes are advanced
+further than the aim.
+
+====  ==========  ==========  ===================
+Lane  SS          FF          Bank hold buffers
+====  ==========  ==========  ===================
+0     99.5 ps     54.1 ps     0
+1     93.5 ps     49.8 ps     0
+2     58.5 ps     34.7 ps     0
+3     51.8 ps     31.1 ps     0
+4     46.3 ps     27.7 ps     0
+5     87.1 ps     51.1 ps     0
+6     80.2 ps     45.5 ps     0
+7     76.5 ps     40.5 ps     0
+====  ==========  ==========  ===================
 
 
 12. Test
@@ -602,28 +685,123 @@ Model, and each counterexample is a case of the testbench.
 15. Revision 2: late change
 ===========================
 
-The next stepping adopts hold and slew limits from first-silicon correlation.
-Revision 2 applies them to the routed database of revision 1 by ECO, as listed
-below.
+Revision 2 is revision 1's routed database with the hold and slew limits of
+the next stepping. It is made by an ECO on that database, and the RTL,
+constraints and scripts of revision 1 stay as they are, so that revision 1 can
+still be rebuilt. The limits that change are listed below. Each mode (``func``,
+``shift``) is read with ``constraints/late_change.sdc`` on top.
 
-========================================  ========================  ========================
-Item                                      Revision 1                Revision 2
-========================================  ========================  ========================
-Hold uncertainty, both corners            5 ps                      10 ps
-Hold uncertainty between the clocks       25 ps                     30 ps
-Max transition, data nets                 160 ps                    120 ps
-Setup                                     met                       met
-========================================  ========================  ========================
+============================================  ==========  ==========
+Limit                                         Revision 1  Revision 2
+============================================  ==========  ==========
+Hold uncertainty, SS and FF                   5 ps        10 ps
+Hold uncertainty between clk and axil_clk     25 ps       30 ps
+Max transition, data nets, SS                 160 ps      120 ps
+Setup at SS                                   met         met
+============================================  ==========  ==========
 
-The RTL, macros, pins, clock tree and power grid are frozen. At most 3% of the
-instances may be added, resized or moved, which is about 2,300 of 78,000. The
-ECO netlist must be proved equivalent to the unchanged RTL, and revision 2 is
-signed off again. The ECO report gives the counts of added and resized cells
-and the setup WNS before and after.
+The RTL, macros, pins and their order, the outline, the clock tree and the
+power grid are frozen. The revision 2 netlist must be proved equivalent to the
+unchanged RTL, and revision 2 has a sign-off configuration of its own
+(``signoff/tempest_fbuf_eco.toml``) with the same limits as revision 1 but for
+the two above.
+
+15.1 Change count
+-----------------
+
+An instance counts as changed if it is added, removed, resized (its cell
+differs, a swap of threshold voltage included) or moved (its place or
+orientation differs). Each instance counts once. Fill and decap cells are not
+counted, because they are taken out and put back around every placement
+change. Tap cells and macros are compared like the other instances.
+
+The base is the smaller of two counts: the standard cells of the synthesized
+netlist (78,172) and the instances of revision 1 without macros, taps, fill
+and decap (108,185 in run C6). At most 3% of the base may
+change, which is 2,345 instances. The ECO script stops with an error after any
+step that passes this count. The sign-off configuration bounds the sum of the
+sign-off command's own counts (cells added, removed, resized and moved) by the
+same number. That command counts a resized cell that was also moved twice, so
+its sum can only be higher.
+
+15.2 Steps
+----------
+
+The ECO runs the steps below on one database. After each step it records the
+figures of section 15.3 and stops with an error if the change count passes
+the budget or if the worst setup slack at SS falls below the smaller of 0 and
+its value at the start.
+
+1. The routed database of revision 1 is read with the SS and FF libraries,
+   its wires are extracted, and both modes are timed at both corners.
+2. Fill is removed and an incremental global route is opened.
+3. Data nets over 120 ps at SS are repaired by buffering and sizing.
+4. Setup. Cells on the worst late path of each end with less than 2 ps of
+   setup slack at SS take a faster threshold voltage, one at a time. A swap is
+   kept only if hold through the cell stays above 2 ps or where it was.
+5. Hold by slower cells. Cells on the worst early path of each end with less
+   than 2 ps of hold slack take a slower threshold voltage, or else another
+   drive of the same voltage. A change is kept only if the end gains hold, the
+   worst setup slack and TNS at SS do not change, and the setup slack and hold
+   slack through the cell stay above 2 ps or where they were.
+6. Hold by a buffer. Where an early path shares its cells with late paths that
+   have no slack to give, a BUFx2 is put in front of the register. The three
+   threshold voltages are tried from the fastest, and the slowest that leaves
+   2 ps of setup slack at that register is kept.
+7. Where an end still misses hold, the layout tool's own hold repair takes it,
+   without breaking setup.
+8. Every instance of revision 1 that kept its cell and place is locked, the
+   new and resized cells are legalized, and the lock is taken off again. A
+   swap of threshold voltage keeps the cell's layout, so such cells stay
+   locked.
+9. Every net on a pin of a new or legalized cell loses its wires, the
+   incremental global route is closed and the detailed router connects those
+   nets.
+10. The fill cells of revision 1 that still fit are put back under their own
+    names, and new fill closes the gaps.
+11. The wires are extracted again and the figures recorded. The database, DEF
+    and netlist are written, and the GDS is merged by the layout flow's own
+    step.
+12. The ECO fails if hold misses at either corner in either mode, setup misses
+    at SS, a data net is over 120 ps at SS or the router leaves a violation.
+
+Swaps of threshold voltage are the first choice because the three flavors of
+an ASAP7 cell share one layout, so no wire has to change.
+
+15.3 Results
+------------
+
+The figures below come from run E2, the ECO on the routed layout of run C6.
+The start and the ECO's own figures use the layout tool's extraction. Slack is
+in ps, and hold is the worst over all ends of the mode at that corner, timed
+with the limits of revision 2.
+
+==================================  ==========  ==========
+Figure                              Start       ECO
+==================================  ==========  ==========
+Setup WNS, SS, func                 +3.5        +3.5
+Setup TNS, SS, func                 0.0         0.0
+Hold WNS, FF, func                  +4.0        +4.0
+Hold WNS, FF, shift                 +3.9        +3.9
+Hold WNS, SS, func                  +14.1       +14.1
+Hold WNS, SS, shift                 +4.4        +4.4
+Data nets over 120 ps, SS           5           0
+Clock nets over 120 ps, SS          0           0
+==================================  ==========  ==========
+
+Revision 1 already meets hold with 10 ps of uncertainty, because its hold
+repair kept 12 ps of margin, so the ECO only repairs five data nets over
+120 ps. It added one buffer and resized five cells, 6 of a budget of 2,345.
+The run on the development database (run E1, an older layout of revision 1
+that missed setup by 7 ps) exercised the setup and hold steps as well: it
+resized 91 cells and met both limits.
+
+15.4 Preparation in revision 1
+------------------------------
 
 The 3% cap is fewer than the inputs of 17 banks, so revision 1 is built for
 the change. The bank clock advance of section 11 already counts 10 ps of hold
-uncertainty, and hold repair in revision 1 keeps 5 ps of margin in both modes
-and at both corners. Before revision 1 is frozen it is timed against the
+uncertainty, and hold repair in revision 1 aims 12 ps past the 5 ps of
+uncertainty in both modes and at both corners. Before revision 1 is frozen it is timed against the
 limits of revision 2, and its failing endpoints and over-limit nets together
 must come to fewer than 1,500.
