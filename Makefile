@@ -42,16 +42,17 @@ early: place
 # project's own checks on each layout. A failure does not stop the others, and
 # the target fails if any did.
 SIGNOFF_ARGS ?= --record
+SIGNOFF_JOBS ?= 8
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
 
 signoff: final eco
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory placecheck || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck || status=1; \
 	$(MAKE) --no-print-directory scanshift || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(BUILD)/eco/final/$(TOP).v \
 	    SCANSHIFT_DIR=$(BUILD)/checks/scan_eco || status=1; \

@@ -21,7 +21,8 @@ proc pass {message} {
 }
 
 # Rows of the pending list whose key has no colon belong to the project's own
-# checks; this script answers to flow_setup, flow_hold and flow_drc.
+# checks; this script answers to flow_setup, flow_hold, flow_drc and
+# flow_port_buffers.
 set listed {}
 if {[file exists $pending]} {
     set channel [open $pending]
@@ -82,6 +83,31 @@ puts "names of the constraints follow"
 read_sdc $constraints/func.sdc
 read_sdc $constraints/shift.sdc
 puts "names of the constraints end"
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port of the routed design, the scan ports included, meets a
+# buffer first. The clock ports feed the tree's root buffer.
+set block [ord::get_db_block]
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk axil_clk} || ![llength [$net getITerms]]} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        lappend bare [$bterm getName]
+    }
+}
+judge flow_port_buffers {[llength $bare] == 0} \
+    "[llength $bare] switching ports without a buffer: [lrange $bare 0 9]"
 
 # ------------------------------------------------------------------------------
 # Macros, supplies and wires

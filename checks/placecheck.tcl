@@ -310,12 +310,13 @@ foreach bterm [$block getBTerms] {
 check {$misplaced == 0} "every port on its planned edge and layer ($misplaced misplaced)"
 
 # Every switching port meets a buffer first. The clock ports feed the tree's
-# root buffer.
+# root buffer, and the scan ports get theirs once the clock tree stage has
+# rewired the chain ends, so the routed-design check holds them.
 set bare {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getName] in {clk axil_clk}} continue
+    if {[$bterm getName] in {clk axil_clk} || [string match scan_* [$bterm getName]]} continue
     if {![llength [$net getITerms]]} continue
     set buffered 0
     foreach iterm [$net getITerms] {
