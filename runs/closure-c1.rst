@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. closure-c1.rst
-.. Runs C1 to C9, clock tree and lane port closure
+.. Runs C1 to C10, clock tree and lane port closure
 .. ----------------------------------------------------------------------------
 
 ==============================================
-Runs C1 to C9: clock tree and lane port timing
-==============================================
+Runs C1 to C10: clock tree and lane port timing
+===============================================
 
 These runs took the layout of run SO3, whose lane inputs missed setup at SS
 by 4.8 ps in sign-off, to a layout that meets setup and hold with room. Each
@@ -66,6 +66,8 @@ C7     C6 with a root buffer beside each lane gate for      109,368   -1.2    +9
        the lane's ungated flops                                                    roots down to the leaves
 C8     as C7 without copies of gates                        107,139   +8.4    +3.0   hold window smaller, dropped
 C9     C6 with SLVT hold buffers only                       108,441   +0.8    +11.1  no gain, SLVT share 21.9 %
+C10    C6 with a buffer put back on each bare scan port     107,360   -7.9    +11.4  lane inputs lost 9 ps, dropped
+       after the chains are rewired (11 ports)
 =====  ===================================================  ========  ======  =====  ===============================
 
 C6 was kept. With the lane gates in LVT, the gate and the tree buffers scale
@@ -103,6 +105,17 @@ C6            +1.4                +5.3                +10.2               +8.3
 
 4. Not done
 ===========
+
+Ten ``scan_in`` ports of C6 go straight to the first scan flop of their chain.
+Setup repair in placement removes their buffers, which are kept only once the
+clock tree stage has rewired the chains. C10 put a buffer back on each of
+them and otherwise changed nothing, and the lane inputs came out 9 ps worse
+at SS: the hold repair and the routing of those paths shift by a few ps with
+any change, and the window between their setup and hold is narrower than
+that. The ports stand in the pending list as ``flow_port_buffers``. Sign-off's
+own port buffer check passes them. Closing them needs either a wider window
+on the lane inputs or a post-route closure step that trades hold margin for
+setup on those paths alone.
 
 The lane inputs still carry four or five hold buffers each, because the
 ungated registers come later at FF than the gated reference. A root buffer
