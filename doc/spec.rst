@@ -771,27 +771,30 @@ an ASAP7 cell share one layout, so no wire has to change.
 15.3 Results
 ------------
 
-The figures below come from run E2, the ECO on the routed layout of run C6.
-The start and the ECO's own figures use the layout tool's extraction. Slack is
-in ps, and hold is the worst over all ends of the mode at that corner, timed
-with the limits of revision 2.
+The figures below come from run E2, the ECO on the routed layout of revision
+1 (run C6, signed off as SO4), and from run SO5, the sign-off command's run on
+its result. The start and the ECO's own figures use the layout tool's
+extraction. Slack is in ps, and hold is the worst over all ends of the mode
+at that corner, timed with the limits of revision 2.
 
-==================================  ==========  ==========
-Figure                              Start       ECO
-==================================  ==========  ==========
-Setup WNS, SS, func                 +3.5        +3.5
-Setup TNS, SS, func                 0.0         0.0
-Hold WNS, FF, func                  +4.0        +4.0
-Hold WNS, FF, shift                 +3.9        +3.9
-Hold WNS, SS, func                  +14.1       +14.1
-Hold WNS, SS, shift                 +4.4        +4.4
-Data nets over 120 ps, SS           5           0
-Clock nets over 120 ps, SS          0           0
-==================================  ==========  ==========
+==================================  ==========  ==========  ==========
+Figure                              Start       ECO         Sign-off
+==================================  ==========  ==========  ==========
+Setup WNS, SS, func                 +3.5        +3.5        +3.5
+Setup TNS, SS, func                 0.0         0.0         0.0
+Hold WNS, FF, func                  +4.0        +4.0        +4.0
+Hold WNS, FF, shift                 +3.9        +3.9        +2.9
+Hold WNS, SS, func                  +14.1       +14.1       +12.4
+Hold WNS, SS, shift                 +4.4        +4.4        +7.1
+Data nets over 120 ps, SS           5           0           0
+Clock nets over 120 ps, SS          0           0           0
+==================================  ==========  ==========  ==========
 
 Revision 1 already meets hold with 10 ps of uncertainty, because its hold
 repair kept 12 ps of margin, so the ECO only repairs five data nets over
-120 ps. It added one buffer and resized five cells, 6 of a budget of 2,345.
+120 ps. It added one buffer and resized five cells, 6 of a budget of 2,345
+(7 in the sign-off command's count, which also counts one resized cell that
+the legalizer shifted).
 The run on the development database (run E1, an older layout of revision 1
 that missed setup by 7 ps) exercised the setup and hold steps as well: it
 resized 91 cells and met both limits.

@@ -27,7 +27,21 @@ R1     dd473ed     detailed route      112,880     -74       -9,043       -4.8  
 SO1    7f826ad     sign-off (R1)       112,880     -73       -8,239       -0.4      -         -      14,901   signoff-so1.rst
 R2     4e2bd8e     detailed route      106,779     -58       -237         +1.0      0         0      14,427   signoff-so2.rst
 SO2    34e4e53     sign-off (R2)       106,779     +3.7      -            -15.9     -         0      14,427   signoff-so2.rst
-SO3    218e6b8     sign-off (e9322bb)  -           -4.8      -27          +2.3      -         0      14,411   index.rst
+SO3    218e6b8     sign-off (e9322bb)  107,555     -4.8      -27          +2.3      -         0      14,411   signoff-so3.rst
+C1     c890b38*    final report        111,774     -52.8     -1,947       +0.6      -         0      15,029   closure-c1.rst
+C2     c890b38*    final report        106,887     +10.6     0            -3.4      -         0      14,354   closure-c1.rst
+C3     c890b38*    final report        107,371     -4.4      -31          -2.3      -         0      14,424   closure-c1.rst
+C4     c890b38*    final report        107,675     +12.0     0            -7.6      -         0      14,413   closure-c1.rst
+C5     c890b38*    final report        106,555     -5.7      -23          +10.3     -         0      14,335   closure-c1.rst
+C6     906e2e1     final report        108,185     +1.4      0            +10.2     -         0      14,522   closure-c1.rst
+C7     906e2e1*    final report        109,368     -1.2      -1           +9.8      -         0      14,484   closure-c1.rst
+C8     906e2e1*    final report        107,139     +8.4      0            +3.0      -         0      14,566   closure-c1.rst
+C9     906e2e1*    final report        108,441     +0.8      0            +11.1     -         0      14,372   closure-c1.rst
+C10    05e4ebe*    final report        107,360     -7.9      -            +11.4     -         0      -        closure-c1.rst
+E1     4a4ab6e     ECO (e9322bb)       107,555     +2.1      0            +0.7      -         0      -        eco-e1.rst
+SO4    7e96b8e     sign-off (rev. 1)   108,185     +5.3      0            +8.3      -         0      14,522   signoff-so4.rst
+E2     7e96b8e     ECO (SO4 layout)    108,186     +3.5      0            +3.9      -         0      14,522   eco-e2.rst
+SO5    7e96b8e     sign-off (rev. 2)   108,186     +3.5      0            +2.9      -         0      14,522   eco-e2.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -47,3 +61,15 @@ from 4.37 % to 2.63 % on VSS, hold rose from -15.9 ps to +2.3 ps and the bank
 tap slew from 180 ps to within 160 ps. Setup at SS fell to -4.8 ps on the lane
 read-offset inputs, which carry hold buffers, and two AXI4-Lite inputs were
 left without a port buffer; both are in the pending list.
+
+Runs C1 to C10 went from the clock tree stage to the final report, which from
+C1 on reads the extracted parasitics for each corner. A star marks settings
+that the record describes on top of the commit named; the record gives the
+change of each run. C10's TNS and area were not taken. The hold of E1, E2
+and SO5 is timed with the 10 ps of uncertainty of revision 2. E1 is the ECO of
+revision 2 on an earlier routed layout of revision 1 (flow e9322bb), with its
+sign-off figures.
+
+SO4 and SO5 are the two sign-off runs of one ``make signoff`` from a clean
+checkout of commit 7e96b8e, which is release 1.0: SO4 on revision 1 and SO5
+on revision 2, the ECO E2 on SO4's layout.
