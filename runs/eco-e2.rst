@@ -77,3 +77,11 @@ revision 2.
 
 The ECO was not run against a revision 1 layout that misses setup or hold,
 other than the development layout of run E1.
+
+4. Release bars
+===============
+
+After ``make signoff``, the sign-off command ran with ``--release`` on both
+configurations of the same build (``-j 4`` and ``-j 6``, side by side):
+SIGNOFF PASS for ``tempest_fbuf`` (29 checks passed) and for
+``tempest_fbuf_eco`` (30 checks passed), with nothing open.
