@@ -5,9 +5,9 @@
 
 .PHONY: flowcheck
 
-FLOWCHECK_DEF     ?= $(BUILD)/flow/route/$(TOP).def
-FLOWCHECK_SUMMARY ?= $(BUILD)/flow/reports/route_summary.rpt
-FLOWCHECK_DRC     ?= $(BUILD)/flow/work/reports/asap7/$(TOP)/base/5_route_drc.rpt
+FLOWCHECK_DEF     ?= $(BUILD)/flow/closure/$(TOP).def
+FLOWCHECK_SUMMARY ?= $(BUILD)/flow/reports/closure_summary.rpt
+FLOWCHECK_DRC     ?= $(addprefix $(BUILD)/flow/work/reports/asap7/$(TOP)/base/,5_route_drc.rpt 5_4_closure_drc.rpt)
 FLOWCHECK_LOG      = $(BUILD)/ci/flowcheck.openroad.log
 
 # A constraint name that matches nothing is a warning of the timer, so the log
@@ -15,7 +15,7 @@ FLOWCHECK_LOG      = $(BUILD)/ci/flowcheck.openroad.log
 flowcheck:
 	@mkdir -p $(dir $(FLOWCHECK_LOG))
 	env FLOW_HOME=$(FLOW_HOME) FLOWCHECK_DEF=$(FLOWCHECK_DEF) FLOWCHECK_SUMMARY=$(FLOWCHECK_SUMMARY) \
-	    FLOWCHECK_DRC=$(FLOWCHECK_DRC) openroad -no_init -exit checks/flowcheck.tcl > $(FLOWCHECK_LOG) 2>&1 \
+	    FLOWCHECK_DRC="$(FLOWCHECK_DRC)" openroad -no_init -exit checks/flowcheck.tcl > $(FLOWCHECK_LOG) 2>&1 \
 	    && status=0 || status=$$?; \
 	    grep -v '^  \|STA-1212\|ODB-0' $(FLOWCHECK_LOG) || true; \
 	    if sed -n '/names of the constraints follow/,/names of the constraints end/p' $(FLOWCHECK_LOG) \

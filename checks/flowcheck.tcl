@@ -6,7 +6,7 @@
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set def_file  $::env(FLOWCHECK_DEF)
 set summary   $::env(FLOWCHECK_SUMMARY)
-set drc_file  $::env(FLOWCHECK_DRC)
+set drc_files $::env(FLOWCHECK_DRC)
 set constraints [expr {[info exists ::env(FLOWCHECK_CONSTRAINTS)] ? $::env(FLOWCHECK_CONSTRAINTS) : "constraints"}]
 set pending   [expr {[info exists ::env(FLOWCHECK_PENDING)] ? $::env(FLOWCHECK_PENDING) : "signoff/pending"}]
 
@@ -185,13 +185,23 @@ if {$unrouted == 0} { pass "every signal net is routed" } else { fail "$unrouted
 # Router violations and slack of the flow
 # ------------------------------------------------------------------------------
 
-if {![file exists $drc_file]} {
-    fail "router report $drc_file is missing"
-} else {
-    set channel [open $drc_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+# Each router report of the routed design counts: the full route's and the
+# closure stage's, which routes the nets of its new cells again.
+set violations 0
+set missing {}
+foreach file $drc_files {
+    if {![file exists $file]} {
+        lappend missing $file
+        continue
+    }
+    set channel [open $file]
+    incr violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
-    judge flow_drc {$violations == 0} "$violations router violations"
+}
+if {![llength $drc_files] || [llength $missing]} {
+    fail "router reports missing: [expr {[llength $drc_files] ? $missing : {none named}}]"
+} else {
+    judge flow_drc {$violations == 0} "$violations router violations in [llength $drc_files] reports"
 }
 
 if {![file exists $summary]} {

@@ -21,7 +21,7 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_COMMON    = $(FLOW_CONFIG):Design $(FLOW_CONFIG):"Libraries and corners" \
                  tools/pnr.mk $(PNR_SETTINGS_TCL) flow/reports.tcl
 
-.PHONY: floorplan place cts route final picture placecheck
+.PHONY: floorplan place cts route closure final picture placecheck
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -96,18 +96,40 @@ flow-route:
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_OUT)/route/$(TOP).odb
 
 # ------------------------------------------------------------------------------
+# Closure on the routed design
+# ------------------------------------------------------------------------------
+
+# The stage starts from the route stage's own database each time, and the
+# finishing stage takes its result in place of that database.
+CLOSURE_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_CONFIG):Placement $(FLOW_CONFIG):Routing \
+                 flow/closure.tcl flow/routing_layers.tcl
+
+closure: route
+	@$(FLOW_STAGE) $(FLOW_STAMPS)/closure $(FLOW_OUT)/closure/$(TOP).odb $(CLOSURE_INPUTS) -- \
+	    $(MAKE) --no-print-directory flow-closure
+
+.PHONY: flow-closure
+flow-closure:
+	rm -f $(FLOW_RESULTS)/5_4_closure.odb
+	cp $(FLOW_OUT)/route/$(TOP).odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure
+	@test -f $(FLOW_RESULTS)/5_4_closure.odb || { echo "closure: no database written"; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_closure.odb $(FLOW_OUT)/closure/$(TOP).odb
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_CONFIG):Finishing flow/final_pre.tcl flow/save_final.tcl \
+FINAL_INPUTS = $(FLOW_STAMPS)/closure $(FLOW_CONFIG):Finishing flow/final_pre.tcl flow/save_final.tcl \
                flow/clock_report.tcl
 
-final: route
+final: closure
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/final $(FLOW_OUT)/final/$(TOP).gds $(FINAL_INPUTS) -- \
 	    $(MAKE) --no-print-directory flow-final
 
 .PHONY: flow-final
 flow-final:
+	cp $(FLOW_OUT)/closure/$(TOP).odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_OUT)/final/$(TOP).odb
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final/$(TOP).def
@@ -119,7 +141,7 @@ flow-final:
 # ------------------------------------------------------------------------------
 
 # The picture is drawn from the DEF of the last stage that exists.
-PICTURE_DEF = $(lastword $(wildcard $(foreach stage,floorplan place cts route final,$(FLOW_OUT)/$(stage)/$(TOP).def)))
+PICTURE_DEF = $(lastword $(wildcard $(foreach stage,floorplan place cts route closure final,$(FLOW_OUT)/$(stage)/$(TOP).def)))
 
 picture:
 	@test -n "$(PICTURE_DEF)" || { echo "picture: no stage DEF yet"; exit 1; }

@@ -6,6 +6,8 @@
 
 # stage.sh STAMP OUTPUT INPUT.. -- COMMAND..
 # An input FILE:Title stands for the section of FILE under that ruled title.
+# Inputs are named relative to the project folder in the hash, so that two
+# checkouts of one commit agree on every stage.
 set -euo pipefail
 
 stamp=$1
@@ -31,11 +33,11 @@ hash=$(
     for input in "${inputs[@]}"; do
         if [[ $input == *:* ]]; then
             file=${input%%:*}
-            echo "== $input"
+            echo "== ${input#"$PWD"/}"
             section "$file" "${input#*:}"
         else
             [[ -f $input ]] || { echo "stage.sh: missing input $input" >&2; exit 1; }
-            echo "== $input"
+            echo "== ${input#"$PWD"/}"
             cat "$input"
         fi
     done | sha256sum | cut -d' ' -f1
