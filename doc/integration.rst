@@ -14,9 +14,10 @@ the tile must provide at the block's boundary and what the hand-off views
 contain. The ports and their protocols are given in Tempest-FBUF Interface,
 and the function and budgets in Tempest-FBUF Specification.
 
-Figures marked "views run" were read from the views that ``make views`` wrote
-from the layout of sign-off run SO3 (flow commit e9322bb). They change when
-the layout is rebuilt.
+Figures marked "views run" were read from the views that ``make views`` and
+``make views-eco`` wrote (views run V2) from the layouts of release 1.1:
+revision 1 of sign-off run SO6 and revision 2 of ECO run E3, both built from
+commit 3c22d47. They change when the layout is rebuilt.
 
 
 1. Clocks
@@ -51,8 +52,8 @@ functional constraints (views run).
 ============  ===============  ===============
 Pin           SS, ps           FF, ps
 ============  ===============  ===============
-``clk``       272.4 to 355.2   152.0 to 221.7
-``axil_clk``  335.9 to 354.6   186.0 to 195.7
+``clk``       212.4 to 331.3   140.0 to 213.8
+``axil_clk``  325.7 to 345.1   174.4 to 187.2
 ============  ===============  ===============
 
 The tile's tree must allow for these delays where it balances its own
@@ -145,9 +146,9 @@ shape 0.024 um wide that reaches 0.084 um into the block from the die edge.
 =====  =====  =====  ===============  =========================================================================
 Edge   Layer  Pins   Span, um         Interfaces
 =====  =====  =====  ===============  =========================================================================
-North  M5     591    x 0.8 to 300.4   AXI4 read master (``m_axi_``)
-South  M5     1,072  x 17.9 to 349.2  Lane ports (``lane_``), each lane's pins below that lane, lane 0 at the west
-West   M4     230    y 0.8 to 268.4   AXI4-Lite (``s_axil_``) to y 49.6, then scan, clocks and resets to y 217.9, then frontier (``fr_``) from y 224.4
+North  M5     591    x 0.8 to 281.8   AXI4 read master (``m_axi_``)
+South  M5     1,072  x 5.7 to 335.3   Lane ports (``lane_``), each lane's pins below that lane, lane 0 at the west
+West   M4     230    y 0.8 to 269.5   AXI4-Lite (``s_axil_``) to y 49.7, then scan, clocks and resets to y 217.9, then frontier (``fr_``) from y 230.5
 East   none   0
 =====  =====  =====  ===============  =========================================================================
 
@@ -158,8 +159,8 @@ clock pins.
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only power. The
 abstract keeps the block's shapes as routed, so its obstructions cover about
-94% of the outline on M1 and M2, 85% to 87% on M3 and M4, 34% to 65% on M5 to
-M7 and 43% on M8 and M9. The
+94% to 95% of the outline on M1 and M2, 87% to 89% on M3 and M4, 31% to 65% on
+M5 to M7 and 43% on M8 and M9 (views run). The
 block's parasitics were extracted with no tile wires above it, so the tile
 must keep its own signals out of the outline on every layer.
 
@@ -175,8 +176,8 @@ Pin      Layer  Straps  Width, um   First and last x, um     Length, um
 
 The straps of each net repeat every 10.8 um. The tile's grid must reach every
 strap from above along its length, because sign-off computed the block's drop
-with the supply fed over the whole length of the M9 straps. Run SO3 measured
-2.74% on ``VDD`` and 2.63% on ``VSS`` that way. The static IR drop of 3% a
+with the supply fed over the whole length of the M9 straps. Run SO6 measured
+2.75% on ``VDD`` and 2.64% on ``VSS`` that way. The static IR drop of 3% a
 rail in Tempest-FBUF Specification is the block's own share, from its M9 pins
 down to its cells. The drop of the tile's grid above the pins is added to it
 and must be budgeted by the tile.
@@ -198,8 +199,8 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
 flip-flop drives its successor from QN, so a chain inverts its data at each
 flip-flop, and a pattern comes out inverted after a chain of odd length. In
 shift mode ``test_mode`` holds the lane clock gates open and bypasses the reset
-synchronizers, so the reset pins act directly. The chain lengths of the SO3
-layout, from the layout flow's scan chain report, are listed below.
+synchronizers, so the reset pins act directly. The chain lengths of the SO6
+layout, from the floorplan and scan check, are listed below.
 
 ============  ============  ==========  ==================
 Chains        Clock         Flops       Output
@@ -223,13 +224,13 @@ the views run.
 ==============================  ============  ==============================================================
 File                            Size          Content
 ==============================  ============  ==============================================================
-``tempest_fbuf.gds``            150.0 MB      Layout with the standard cells merged, the SRAM macros as empty cells (copy of the flow's GDS)
-``tempest_fbuf.lef``            6.0 MB        Abstract: outline, 1,893 signal pins, ``VDD`` and ``VSS``, obstructions as routed
+``tempest_fbuf.gds``            150.9 MB      Layout with the standard cells merged, the SRAM macros as empty cells (copy of the flow's GDS)
+``tempest_fbuf.lef``            6.7 MB        Abstract: outline, 1,893 signal pins, ``VDD`` and ``VSS``, obstructions as routed
 ``tempest_fbuf_SS.lib``         4.8 MB        Timing model at SS, 0.63 V, 100 C, functional mode
-``tempest_fbuf_FF.lib``         4.8 MB        Timing model at FF, 0.77 V, functional mode
-``tempest_fbuf.v``              13.8 MB       Final netlist with scan chains (copy of the flow's netlist)
-``tempest_fbuf_SS.spef``        134 MB        Parasitics at SS, with coupling capacitances
-``tempest_fbuf_FF.spef``        134 MB        Parasitics at FF
+``tempest_fbuf_FF.lib``         4.7 MB        Timing model at FF, 0.77 V, functional mode
+``tempest_fbuf.v``              13.9 MB       Final netlist with scan chains (copy of the flow's netlist)
+``tempest_fbuf_SS.spef``        142 MB        Parasitics at SS, with coupling capacitances
+``tempest_fbuf_FF.spef``        142 MB        Parasitics at FF
 ``tempest_fbuf_func.sdc``       0.9 MB        Functional mode, as the timer wrote it after reading ``func.sdc``
 ``tempest_fbuf_shift.sdc``      0.9 MB        Shift mode, as the timer wrote it after reading ``shift.sdc``
 ==============================  ============  ==============================================================
@@ -249,8 +250,8 @@ clock slew of 0 ps and a load of 5.76 fF, rising (views run).
 ==========  =========  =========
 Model       Early, ps  Late, ps
 ==========  =========  =========
-SS          483.5      502.5
-FF          281.3      291.6
+SS          499.8      521.7
+FF          280.1      291.6
 ==========  =========  =========
 
 7.2 SRAM macros
@@ -283,10 +284,12 @@ Max transition of model outputs    160 ps              120 ps
 Timing arcs                        revision 1 layout   ECO layout
 =================================  ==================  ==================
 
-No revision 2 database existed when ``make views-eco`` was first run, so the
-listed differences were read from a run on the revision 1 layout with
-``late_change.sdc`` on top. The arcs of the ECO layout itself have not been
-written or checked.
+The views of revision 2 in the views run were written from the ECO layout of
+run E3. Its LEF abstract has the same 1,893 signal pins and two supply pins as
+revision 1's and differs only in the obstructions of the changed cells. Its
+models differ in the slew indices and limits listed above and in the arcs that
+pass the six changed cells; the ``fr_ready`` arcs and the insertion delays
+above agree to 0.1 ps. The views check passed on both revisions.
 
 7.4 Rebuilding the views
 ------------------------
@@ -298,8 +301,8 @@ file.
 ===================  ===============================================  ==============
 Command              Database read                                    Views run time
 ===================  ===============================================  ==============
-``make views``       ``build/flow/final`` (``VIEWS_BASE``)            54 s
-``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         43 s, on the stand-in
+``make views``       ``build/flow/final`` (``VIEWS_BASE``)            about 70 s
+``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         about 70 s
 ===================  ===============================================  ==============
 
 ``VIEWS_DIR`` moves the output folder and ``VIEWS_THREADS`` (default 4) sets

@@ -88,13 +88,13 @@ here.
 The first synthesis of the full-size block with ``LANES`` = 8 gave 74,871
 cells, 18,960 of them flip-flops, and 10,009 um2 of standard cells (run S1).
 The netlist of the frozen RTL has 78,172 standard cells and 10,221 um2. The
-routed layout of revision 1 (run C6) has 108,185 cells without taps and fill
-and 14,522 um2, 38% more cells than synthesis. ``LANES`` stays at 8: the
+routed layout of revision 1 (run SO6) has 108,195 cells without taps and fill
+and 14,523 um2, 38% more cells than synthesis. ``LANES`` stays at 8: the
 register map addresses no more lanes, and fewer lanes would not carry the
 tile's edge rate.
 
 The cells that the layout adds are listed below by kind, as the census of the
-layout (``flow/census.py``) counts them on run C6. The layout removed 2,924
+layout (``flow/census.py``) counts them on run SO6. The layout removed 2,924
 synthesized cells, mostly buffers and gates that repair rebuilt.
 
 ====================  ========  ==================================================
@@ -106,11 +106,12 @@ Timing repair         23,312    setup repair after placement, the tree and globa
 Hold                  4,327     hold repair at 12 ps of margin, 1,008 of them in
                                 the south band on the lane inputs
 Scan enable tree      2,341     fan-out of ``scan_en`` to 19,177 scan flops
-Port buffers          1,802     one on every switching port
+Port buffers          1,812     one on every switching port, ten of them put on
+                                the scan inputs after routing
 Clock tree            846       tree buffers, bank taps and bank buffers, the
                                 ``axil_clk`` delay buffers
 Tie cells             309       constant macro inputs
-All added             32,937
+All added             32,947
 ====================  ========  ==================================================
 
 Two thirds of the timing repair cells stand in the north and south bands, where
@@ -629,6 +630,14 @@ holds the clock gates open and bypasses the reset synchronizers. A project
 script shifts a pattern through every chain of the final netlist in shift
 mode.
 
+Every scan port meets a buffer at its pin, as every other switching port does.
+Setup repair in placement turns the buffers of some scan inputs into inverter
+pairs, because the chains are stitched again by clock leaf only after the
+clock tree is built. The layout's closure stage, after routing, puts a buffer
+beside the pin of each input that has none (ten scan inputs in run SO6),
+places only the new cells and routes only their nets again, so that the rest
+of the routed layout and its timing stay as they were.
+
 
 13. Timing budgets
 ==================
@@ -717,7 +726,7 @@ change. Tap cells and macros are compared like the other instances.
 
 The base is the smaller of two counts: the standard cells of the synthesized
 netlist (78,172) and the instances of revision 1 without macros, taps, fill
-and decap (108,185 in run C6). At most 3% of the base may
+and decap (108,195 in run SO6). At most 3% of the base may
 change, which is 2,345 instances. The ECO script stops with an error after any
 step that passes this count. The sign-off configuration bounds the sum of the
 sign-off command's own counts (cells added, removed, resized and moved) by the
@@ -771,9 +780,9 @@ an ASAP7 cell share one layout, so no wire has to change.
 15.3 Results
 ------------
 
-The figures below come from run E2, the ECO on the routed layout of revision
-1 (run C6, signed off as SO4), and from run SO5, the sign-off command's run on
-its result. The start and the ECO's own figures use the layout tool's
+The figures below come from run E3, the ECO on the routed layout of revision
+1 of release 1.1 (signed off as SO6), and from run SO7, the sign-off command's
+run on its result. Run E2 on the layout of release 1.0 gave the same figures. The start and the ECO's own figures use the layout tool's
 extraction. Slack is in ps, and hold is the worst over all ends of the mode
 at that corner, timed with the limits of revision 2.
 

@@ -115,7 +115,9 @@ any change, and the window between their setup and hold is narrower than
 that. The ports stand in the pending list as ``flow_port_buffers``. Sign-off's
 own port buffer check passes them. Closing them needs either a wider window
 on the lane inputs or a post-route closure step that trades hold margin for
-setup on those paths alone.
+setup on those paths alone. Release 1.1 closed them with a closure stage
+after routing that adds the ten buffers and routes only their nets (record
+signoff-so6.rst).
 
 The lane inputs still carry four or five hold buffers each, because the
 ungated registers come later at FF than the gated reference. A root buffer

@@ -42,6 +42,9 @@ E1     4a4ab6e     ECO (e9322bb)       107,555     +2.1      0            +0.7  
 SO4    7e96b8e     sign-off (rev. 1)   108,185     +5.3      0            +8.3      -         0      14,522   signoff-so4.rst
 E2     7e96b8e     ECO (SO4 layout)    108,186     +3.5      0            +3.9      -         0      14,522   eco-e2.rst
 SO5    7e96b8e     sign-off (rev. 2)   108,186     +3.5      0            +2.9      -         0      14,522   eco-e2.rst
+SO6    3c22d47     sign-off (rev. 1)   108,195     +5.3      0            +8.3      -         0      14,523   signoff-so6.rst
+E3     3c22d47     ECO (SO6 layout)    108,196     +3.5      0            +3.9      -         0      14,523   signoff-so6.rst
+SO7    3c22d47     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so6.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -65,11 +68,16 @@ left without a port buffer; both are in the pending list.
 Runs C1 to C10 went from the clock tree stage to the final report, which from
 C1 on reads the extracted parasitics for each corner. A star marks settings
 that the record describes on top of the commit named; the record gives the
-change of each run. C10's TNS and area were not taken. The hold of E1, E2
-and SO5 is timed with the 10 ps of uncertainty of revision 2. E1 is the ECO of
+change of each run. C10's TNS and area were not taken. The hold of E1, E2,
+SO5, E3 and SO7 is timed with the 10 ps of uncertainty of revision 2. E1 is the ECO of
 revision 2 on an earlier routed layout of revision 1 (flow e9322bb), with its
 sign-off figures.
 
 SO4 and SO5 are the two sign-off runs of one ``make signoff`` from a clean
 checkout of commit 7e96b8e, which is release 1.0: SO4 on revision 1 and SO5
 on revision 2, the ECO E2 on SO4's layout.
+
+SO6 and SO7 are the sign-off runs of release 1.1, on the build of one
+``make signoff`` from a clean checkout of commit 3c22d47, whose closure stage
+put a buffer on the ten ``scan_in`` ports that revision 1 of release 1.0 had
+left without one. E3 is the ECO of revision 2 on SO6's layout.

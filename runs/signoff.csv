@@ -2,7 +2,7 @@ name,figure,value
 tempest_fbuf,bench_fill_latency_cycles,5
 tempest_fbuf,bench_lane_edges_per_kcycle,887
 tempest_fbuf,bench_read_latency_cycles,4
-tempest_fbuf,cell_area_um2,14522
+tempest_fbuf,cell_area_um2,14522.7
 tempest_fbuf,core_area_um2,93259.7
 tempest_fbuf,die_area_um2,95939.7
 tempest_fbuf,excepted_endpoints,8
@@ -14,11 +14,11 @@ tempest_fbuf,power_mw,360.636
 tempest_fbuf,setup_slack_ns,0.005305
 tempest_fbuf,synth_cells,78172
 tempest_fbuf,timed_endpoints,87906
-tempest_fbuf,wire_length_um,1.03323e+06
+tempest_fbuf,wire_length_um,1.03326e+06
 tempest_fbuf_eco,bench_fill_latency_cycles,5
 tempest_fbuf_eco,bench_lane_edges_per_kcycle,887
 tempest_fbuf_eco,bench_read_latency_cycles,4
-tempest_fbuf_eco,cell_area_um2,14521.9
+tempest_fbuf_eco,cell_area_um2,14522.6
 tempest_fbuf_eco,core_area_um2,93259.7
 tempest_fbuf_eco,die_area_um2,95939.7
 tempest_fbuf_eco,eco_cells_changed,7
@@ -31,4 +31,4 @@ tempest_fbuf_eco,power_mw,360.633
 tempest_fbuf_eco,setup_slack_ns,0.003503
 tempest_fbuf_eco,synth_cells,78172
 tempest_fbuf_eco,timed_endpoints,87906
-tempest_fbuf_eco,wire_length_um,1.03323e+06
+tempest_fbuf_eco,wire_length_um,1.03326e+06
