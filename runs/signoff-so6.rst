@@ -97,6 +97,38 @@ The worst setup path of both is ``lane_rd_offset[45]`` to lane 4's
 records equals SO4's, except the cell area and the wire length, which grew by
 the ten buffers and their nets.
 
+Excerpt of the two reports (``build/signoff/NAME/report.json``), item by
+item:
+
+.. code-block:: text
+
+   tempest_fbuf: PASS
+     slack/setup/func/SS: 0.005305 ns (at least 0), lane_rd_offset[45] to gen_lane[4].u_lane.request_offset[1]$_DFF_P_/D
+     slack/hold/func/FF: 0.008344 ns (at least 0), lane_list_ready[2] to gen_lane[2].u_lane.list_loaded$_DFF_P_/D
+     slack/hold/shift/FF: 0.008571 ns (at least 0), lane_list_ready[2] to gen_lane[2].u_lane.list_loaded$_DFF_P_/D
+     ir/drop/VDD: 2.7507 % (at most 3), 19.3 mV at u_intake.gen_ram[1].u_ram.u_macro (5.2, 244.656)
+     ir/drop/VSS: 2.6373 % (at most 3), 18.5 mV at u_intake.gen_ram[0].u_ram.u_macro (5.2, 260.976)
+     electrical/slew/func/SS: 0 pins over; worst rebuffer3772/A 0.1303 ns (at most 0.16)
+     electrical/port_buffers: 0 ports meet logic with no buffer or pad between
+     clocks/port_skew/shift/FF/scan_clk: 0.025317 ns (at most 0.2), u_regs.write_data[2]$_DFFE_PP_/CLK at 0.1806, mean 0.2059; 0 of 1937 port registers
+     routing/opens: 0 of 113538 signal nets open
+     routing/rules: 0 violations
+     goals/die_area_um2: 95940 (at most 96000)
+   tempest_fbuf_eco: PASS
+     slack/setup/func/SS: 0.003503 ns (at least 0), lane_rd_offset[45] to gen_lane[4].u_lane.request_offset[1]$_DFF_P_/D
+     slack/hold/func/FF: 0.003953 ns (at least 0), lane_list_ready[2] to gen_lane[2].u_lane.list_loaded$_DFF_P_/D
+     slack/hold/shift/FF: 0.00293 ns (at least 0), lane_list_ready[2] to gen_lane[2].u_lane.list_loaded$_DFF_P_/D
+     ir/drop/VDD: 2.7507 % (at most 3), 19.3 mV at u_intake.gen_ram[1].u_ram.u_macro (5.2, 244.656)
+     ir/drop/VSS: 2.6373 % (at most 3), 18.5 mV at u_intake.gen_ram[0].u_ram.u_macro (5.2, 260.976)
+     electrical/slew/func/SS: 0 pins over; worst remap128278/A 0.1175 ns (at most 0.12)
+     electrical/port_buffers: 0 ports meet logic with no buffer or pad between
+     clocks/port_skew/shift/FF/scan_clk: 0.025316 ns (at most 0.2), u_regs.write_data[2]$_DFFE_PP_/CLK at 0.1806, mean 0.2059; 0 of 1937 port registers
+     routing/opens: 0 of 113539 signal nets open
+     routing/rules: 0 violations
+     goals/die_area_um2: 95940 (at most 96000)
+     goals/eco_cells_changed: 7 (at most 2345)
+     frozen/clock_tree: 0 changes
+
 The project's checks on the same two layouts gave:
 
 ====================  ===============================  ===============================
