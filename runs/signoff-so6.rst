@@ -166,7 +166,9 @@ of their own (``build/signoff-release``).
   machine's out-of-memory handler after 270 s, while the revision 1 bar and
   three timing sessions of ``make targets`` ran beside it on the 47 GB
   machine. It printed no verdict, which counts as no result. It was started
-  again with only the tail of the revision 1 bar beside it.
+  again with only the tail of the revision 1 bar beside it and gave SIGNOFF
+  PASS, 30 passed; the ``record`` check compared 19 figures and all
+  matched.
 
 5. Views run V2
 ===============
