@@ -26,6 +26,7 @@ all: route
 -include model/model.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/rev3.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
