@@ -13,11 +13,12 @@ SIM_SEED   ?= 1
 SIM_PERIOD ?= 0.709
 
 # ------------------------------------------------------------------------------
-# Sources from design.json
+# Sources from the design description
 # ------------------------------------------------------------------------------
 
-SIM_RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_DESIGN ?= design.json
+SIM_RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_BENCH  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
 SIM_MACROS := $(wildcard macros/*.sv)
 SIM_TESTS  ?= workload latency ooo_errors hub short_lists lane_disable shrink_race regs resets
 
