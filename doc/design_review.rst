@@ -188,3 +188,81 @@ results are kept with the run records.
        hold uncertainty of every path between the two clocks, in both
        directions (41 ps setup, 25 ps hold, 30 ps hold in revision 2).
      - placed timing at SS, late-change timing of the base
+
+
+2. Revision 3 register responses
+================================
+
+The change of revision 3 (SLVERR for writes to read-only or unmapped
+addresses and for reads of unmapped addresses) was reviewed against the
+requirements, Tempest-FBUF Interface and the change alone, with the patched
+register slave. The review worked every address class for reads and writes
+(with ``LANES`` at 8 and 4), both orders of AW and W with gaps, each reset in
+the middle of a transfer and in the first cycle after it, partial and zero
+strobes, a write and a read of one address together, and the responses held
+while BVALID or RVALID waits on ready. These cases showed no fault in the
+patched RTL. The four faults that it showed are listed below, C4 being older
+than the change. Timing, the ECO itself and gate-level simulation were
+outside this review and are covered by the ECO's own checks and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A write to 0x04 or a read of 0x14. ``s_axil_bresp[1]`` and
+       ``s_axil_rresp[1]`` are decoded through gates from the held word
+       address and the valid flag, while the interface states that every
+       output but the constant AXI4 fields comes straight from a flip-flop.
+     - medium
+     - Tempest-FBUF Interface, section 3, names the two bits as the one
+       exception of revision 3, with no input port on their path, and the
+       path is timed against the AXI4-Lite output budget. A register for
+       each bit would add two scan flip-flops to the routed layout for no
+       gain in timing.
+     - the ECO's path report and the sign-off command's slack and clocks
+       checks on revision 3
+   * - C2
+     - A build of nine lanes. The register table places lane 8's blocks on
+       0x40, 0x60 and 0x80, where lane 0's counters and the unmapped range
+       already are, and the RTL maps eight lanes at most.
+     - low
+     - The unmapped rule counts lanes at or above the smaller of ``LANES``
+       and 8, and the interface says that lane 8 of a nine-lane build has no
+       registers and keeps a credit threshold of 1.
+     - not covered by a run: the testbench cannot override ``LANES``, so the
+       nine-lane outcome rests on the RTL alone
+   * - C3
+     - A write and a read of ``CREDIT_THRESHOLD[0]``. An AR at the edge of
+       the later of AW and W returns the old value, and an AR one edge later
+       returns the new value although B has not yet been given. The rule
+       "the read returns the value before the write" leaves the second case
+       open.
+     - low
+     - The interface states the outcome by edge: a read taken at or before
+       the edge of the later of AW and W returns the old value, and a later
+       read the new one, even before B. This is the behaviour of every
+       revision.
+     - ``+test=regs`` of revision 3 (reads at offsets of 0 to 7 cycles from
+       a write in each order, with B held back, reaching all three
+       positions)
+   * - C4
+     - ``rst_n`` falls just before an ``axil_clk`` edge with AW, W and AR
+       offered. The readies are registered from the core's reset one edge
+       earlier, so all three are taken at the first edge of the core's
+       reset, while the interface says that no transfer is taken while the
+       core is in reset.
+     - low
+     - The interface states that the port stops taking transfers one
+       ``axil_clk`` edge after the core's synchronized reset is seen, and
+       that a transfer at that first edge is served like any made while only
+       ``rst_n`` is low. The RTL of revision 1 is frozen and stays as it is.
+     - ``+test=resets`` (``rst_n`` asserted in every cycle of a register
+       transfer, the transfer served and its value checked) and
+       ``+test=regs`` of revision 3 (``rst_n`` asserted 0 to 11 cycles into
+       an access of each class, with the outcome of its class)

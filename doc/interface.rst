@@ -133,14 +133,14 @@ Name                  Dir    Width  Clock     Edge   Description
 ``s_axil_wstrb``      in     4      axil_clk  west   Write byte strobes
 ``s_axil_bvalid``     out    1      axil_clk  west   Write response valid
 ``s_axil_bready``     in     1      axil_clk  west   Write response ready
-``s_axil_bresp``      out    2      axil_clk  west   Write response, always OKAY
+``s_axil_bresp``      out    2      axil_clk  west   Write response (section 5.1)
 ``s_axil_arvalid``    in     1      axil_clk  west   Read address valid
 ``s_axil_arready``    out    1      axil_clk  west   Read address ready (registered)
 ``s_axil_araddr``     in     8      axil_clk  west   Read byte address
 ``s_axil_rvalid``     out    1      axil_clk  west   Read data valid
 ``s_axil_rready``     in     1      axil_clk  west   Read data ready
 ``s_axil_rdata``      out    32     axil_clk  west   Read data
-``s_axil_rresp``      out    2      axil_clk  west   Read response, always OKAY
+``s_axil_rresp``      out    2      axil_clk  west   Read response (section 5.1)
 ====================  =====  =====  ========  =====  ================================================
 
 
@@ -175,7 +175,11 @@ giving ``64'hFFFF_FFFF_0000_0000``.
 
 A transfer takes place on a rising clock edge at which valid and ready are both
 high. Every output but the constant AXI4 fields is driven straight from a
-flip-flop, and no input port reaches an output port through logic alone.
+flip-flop, and no input port reaches an output port through logic alone. In
+revision 3, ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are the one exception:
+each is decoded from flip-flops of the register slave (the held word address
+and the valid flag), with no input port on the path, and that path is timed
+against the AXI4-Lite output budget.
 
 The readies below are registered, so they depend only on the state at the
 previous edge: ``fr_ready``, ``lane_rd_ready``, ``lane_shrink_ready``,
@@ -357,15 +361,59 @@ Case                                         Outcome
 ===========================================  =================================================================
 AW before W, W before AW, or both together   Each is taken when it arrives; the write is made when both are held, then B is given
 Several writes or reads                      One write and one read are in progress at a time; the next AW and W are taken after the B transfer, the next AR after the R transfer
-Write and read of one register together      The read returns the value before the write
-Write to an unmapped or read-only address    Ignored, BRESP OKAY
-Read of an unmapped address                  Returns 0, RRESP OKAY
+Write and read of one register together      A read whose AR is taken at or before the edge that takes the later of AW and W returns the value before the write, and a later read returns the new value, even before B
+Write to an unmapped or read-only address    Ignored, with the response of section 5.1
+Read of an unmapped address                  Returns 0, with the response of section 5.1
 Counter read as it counts                    Either the value before or after the count (order free)
 ===========================================  =================================================================
 
 A write takes effect in the ``clk`` domain before its B response is given. The
 counters are read from the ``clk`` domain on the ``axil_clk`` edge after the
 AR transfer, with no synchronizer.
+
+5.1 Responses
+-------------
+
+Revisions 1 and 2 answer every access with OKAY. Revision 3 answers an access
+that cannot act with SLVERR (``2'b10``), so that software sees it. The
+outcome of an access depends only on the class of its address, which is
+decided by address bits ``[7:2]``. The outcomes are listed below.
+
+==========  ==============  ================  =============  ==============
+Class       Write, rev 1-2  Write, rev 3      Read, rev 1-2  Read, rev 3
+==========  ==============  ================  =============  ==============
+RW          Made, OKAY      Made, OKAY        Value, OKAY    Value, OKAY
+RO          Ignored, OKAY   Ignored, SLVERR   Value, OKAY    Value, OKAY
+Unmapped    Ignored, OKAY   Ignored, SLVERR   0, OKAY        0, SLVERR
+==========  ==============  ================  =============  ==============
+
+The RW class holds ``LANE_ENABLE`` and ``CREDIT_THRESHOLD[l]``, and the RO
+class the other registers of the map. Every other address is unmapped: 0x14
+to 0x1C, 0x80 to 0xFC, and the per-lane addresses of lanes at or above the
+smaller of ``LANES`` and 8. A build of nine lanes has no per-lane registers
+for lane 8, whose credit threshold stays at its reset value of 1 and whose
+counters cannot be read.
+
+``BRESP[0]`` and ``RRESP[0]`` are always 0. The cases that the table leaves
+open have the outcomes below in revision 3.
+
+================================================  =============================================================================================
+Case                                              Outcome in revision 3
+================================================  =============================================================================================
+Write to a RW register with ``wstrb`` 0           Nothing changes, OKAY
+Write to a RO or unmapped address, any ``wstrb``  Ignored, SLVERR
+Write and read of one address together            Each is answered by the class of its address, and the read returns the value before the write
+AW and W in either order, or together             The response follows the class of the address of the AW transfer
+Access offered as a reset ends                    Waits until its ready rises, then has the outcome of its class
+``axil_rst_n`` during a transfer                  The transfer is abandoned without a response, as in revisions 1 and 2
+``rst_n`` alone during a transfer                 The response is still given, with the outcome of its class
+BVALID or RVALID waiting on ready                 BRESP and RRESP hold their value until the transfer, as RDATA does
+================================================  =============================================================================================
+
+No register is added for the response. While BVALID is high no AW is taken,
+and while RVALID is high no AR is taken, so the held address of the transfer
+being answered cannot change, and the response is formed from it and the
+valid flag. BRESP and RRESP are 0 while their valid is low.
 
 
 6. Resets
@@ -383,7 +431,10 @@ section 6.
 
 While a domain is in reset, every ready and valid output of its ports is 0 and
 ``lane_visible_lines`` is 0. The AXI4-Lite port also takes no AW, W or AR while
-the core is in reset.
+the core is in reset, from the ``axil_clk`` edge after the core's synchronized
+reset is seen. Its readies are registered, so a transfer at the first
+``axil_clk`` edge of the core's reset is still taken and served as one made
+while only ``rst_n`` is low.
 
 The effect of each reset is listed below.
 
