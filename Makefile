@@ -39,21 +39,30 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
-# Both revisions to GDS, the sign-off command on each configuration, and the
-# project's own checks on each layout. A failure does not stop the others, and
-# the target fails if any did.
+# Every revision to GDS, the sign-off command on each configuration and the
+# project's own checks on each layout. A sign-off run holds 8 to 11 GB, so no
+# more than two go side by side: revisions 1 and 2 first, then revision 3
+# while the checks of the first two run. Each run has its own log. A failure
+# does not stop the others, and the target fails if any did.
 SIGNOFF_ARGS ?= --record
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-signoff: final eco
-	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
+signoff: final eco rev3
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	status=0; \
+	run() { signoff run $$1 $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$(basename $$1 .toml).log 2>&1; }; \
+	run $(CONFIG) & first=$$!; \
+	run $(ECO_CONFIG) & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco.log; \
+	run $(REV3_CONFIG) & third=$$!; \
 	$(MAKE) --no-print-directory placecheck || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck || status=1; \
 	$(MAKE) --no-print-directory scanshift || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(BUILD)/eco/final/$(TOP).v \
 	    SCANSHIFT_DIR=$(BUILD)/checks/scan_eco || status=1; \
@@ -61,6 +70,9 @@ signoff: final eco
 	    TARGETS_NETLIST=$(BUILD)/eco/final/$(TOP).v TARGETS_DIR=$(BUILD)/checks/targets_eco \
 	    TARGETS_SPEF_SS=$(BUILD)/signoff/$(TOP)_eco/parasitics/SS.spef \
 	    TARGETS_SPEF_FF=$(BUILD)/signoff/$(TOP)_eco/parasitics/FF.spef || status=1; \
+	wait $$third || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP)_rev3.log; \
+	$(MAKE) --no-print-directory rev3-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -35,6 +35,7 @@ step() {
 # ------------------------------------------------------------------------------
 
 step function signoff run "$config" --only lock,design,bench,coverage,mutants
+step rev3-function bash -c "make rev3-src && signoff run signoff/tempest_fbuf_rev3.toml --only lock,design,bench"
 
 # ------------------------------------------------------------------------------
 # Implementation at full size
@@ -49,6 +50,15 @@ step xcheck make sim-xcheck
 step scanshift make scanshift
 step targets make targets
 step equiv make equiv
+
+# ------------------------------------------------------------------------------
+# Revisions 2 and 3 by ECO
+# ------------------------------------------------------------------------------
+
+step eco make eco
+step rev3 make rev3
+step rev3-equiv make rev3-equiv
+step rev3-outputs make rev3-outputs
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
 # views.mk
-# Hand-off views of both revisions
+# Hand-off views of every revision
 # ------------------------------------------------------------------------------
 
 VIEWS_BASE      ?= $(BUILD)/flow/final
 VIEWS_ECO_BASE  ?= $(BUILD)/eco/final
+VIEWS_REV3_BASE ?= $(BUILD)/rev3/final
 VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_THREADS   ?= 4
 VIEWS_PROBE     ?= fr_ready
@@ -68,10 +69,13 @@ define views_build
 	@ls -l $(VIEWS_DIR)/$(1)
 endef
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-rev3
 
 views:
 	$(call views_build,rev1,$(VIEWS_BASE),)
 
 views-eco:
 	$(call views_build,rev2,$(VIEWS_ECO_BASE),$(CURDIR)/constraints/late_change.sdc)
+
+views-rev3:
+	$(call views_build,rev3,$(VIEWS_REV3_BASE),$(CURDIR)/constraints/late_change.sdc)
