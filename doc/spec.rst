@@ -12,7 +12,8 @@ vertex descriptors, fetches each neighbor list from memory as 64-byte lines
 over an AXI4 read master, puts the out-of-order returns back in list order for
 each lane, and serves 64-bit edge records to the edge-processor array. The
 block is built flat, as one level named ``tempest_fbuf``, in ASAP7 at
-1.41 GHz (709 ps), with 36 SRAM macros and about 78,000 placed cells.
+1.41 GHz (709 ps), with 36 SRAM macros, about 78,000 synthesized cells and
+108,195 placed cells (run SO6, section 2).
 
 The ports, registers and transfer rules are given in Tempest-FBUF Interface.
 This document gives the function, the sizes, the pipelines and the physical
@@ -25,6 +26,7 @@ Revision  Content
 ========  ==========================================================================
 1         The base design, as described in sections 1 to 14
 2         The late change of section 15: hold uncertainty 10 ps and data transition 120 ps, by ECO on the routed database of revision 1
+3         The register responses of section 16: SLVERR for bad register accesses, by ECO on the routed database of revision 2
 ========  ==========================================================================
 
 The RTL of revision 1 is frozen at commit 309ef2d. A later change of the RTL
@@ -817,3 +819,119 @@ uncertainty, and hold repair in revision 1 aims 12 ps past the 5 ps of
 uncertainty in both modes and at both corners. Before revision 1 is frozen it is timed against the
 limits of revision 2, and its failing endpoints and over-limit nets together
 must come to fewer than 1,500.
+
+
+16. Revision 3: register responses
+==================================
+
+Revision 3 is revision 2's routed database with one functional change of the
+register slave. A write to a read-only or unmapped address is still ignored
+but is answered with BRESP SLVERR, and a read of an unmapped address still
+returns 0 but is answered with RRESP SLVERR, so that software sees a bad
+access. Every other access keeps its outcome and OKAY. The outcome of each
+address class and of the cases around it is given in Tempest-FBUF Interface,
+section 5.1. Revision 3 keeps every limit of revision 2.
+
+16.1 Patches
+------------
+
+The RTL, bench, constraints and scripts of revision 1 stay as they are, so
+that revisions 1 and 2 can still be rebuilt. A change of RTL or bench made by
+an ECO is a patch in ``eco/``, and ``make`` applies it to a copy in
+``build/rev3/src`` together with a design description that names the copy.
+Three patches make revision 3.
+
+======================  =====================================================================
+Patch                   Change
+======================  =====================================================================
+``fbuf_regs.patch``     ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` decoded from the held word address and the valid flag
+``fbuf_ref.patch``      The reference model gives each address its class and expected response
+``fbuf_tb.patch``       Every B and R transfer compared with the model, and the register run extended
+======================  =====================================================================
+
+16.2 Logic
+----------
+
+A write is answered with SLVERR unless its word address (address bits
+``[7:2]``) is 0 or 8 to 15, and a read unless its word address is 0 to 4 or 8
+to 31, with the per-lane words counted only for lanes below the smaller of
+``LANES`` and 8. The response bit is that decode ANDed with ``s_axil_bvalid``
+or ``s_axil_rvalid``, so it is 0 while no response is offered and never
+unknown after reset.
+
+No flip-flop is added. The register slave refuses AW while BVALID is high and
+AR while RVALID is high, so the held word address of the transfer being
+answered cannot change until its response is taken, and the response stays
+stable for as long as the handshake waits. The path runs from the
+``axil_clk`` registers of the slave to two output ports, with no input port on
+it, and is timed against the AXI4-Lite output budget of 640 ps.
+
+16.3 Steps
+----------
+
+The ECO is a scripted stage (``make rev3``) on revision 2's routed database.
+It runs the steps below and records the figures of section 16.4 after each,
+stopping with an error if the change count passes 782 instances (1% of the
+78,172 standard cells of revision 1's synthesized netlist, counted as in
+section 15.1) or if setup at SS falls below the smaller of 0 and its value at
+the start.
+
+1. The patched RTL is synthesized in whole with revision 1's script. Its
+   netlist stands for the patched RTL in sign-off's equivalence checks.
+2. The fan-in cones of ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are taken
+   from that netlist back to its registers, which keep their names in the
+   layout: 11 cells whose leaves are the outputs of 14 registers.
+3. The routed database of revision 2 is read with the SS and FF libraries,
+   extracted and timed in both modes with the limits of revision 2. Fill is
+   removed and an incremental global route is opened.
+4. The cone's cells are created and connected by query, each leaf to the
+   output net of its register in the layout. The tie cell that fed each of
+   the two port buffers is removed, and the cone's output takes its net, so
+   the port buffers stay.
+5. Each new cell is put at the middle of the cells on its nets, and only the
+   new cells are legalized, every other instance being locked.
+6. Nets over the 120 ps limit at SS are repaired by buffering and sizing,
+   and hold is repaired where it misses, without breaking setup.
+7. Every net on a pin of a new cell, the register outputs that gained a load
+   among them, loses its wires and is routed again.
+8. Fill is put back, the wires are extracted, and the database, DEF, netlist
+   and GDS are written.
+
+The ECO fails if hold misses at either corner in either mode, setup misses at
+SS, a data net is over 120 ps at SS or the router leaves a violation.
+Revision 3's netlist is then proved equal to the patched RTL, and, register
+by register in every mode, equal to revision 2's netlist on every output but
+``s_axil_bresp`` and ``s_axil_rresp``.
+
+16.4 Results
+------------
+
+The figures below come from run E4, the ECO on revision 2's layout (run
+SO7's). The ECO's own timing uses the layout tool's extraction, with the
+limits of revision 2, in ps.
+
+==================================  ==========  ==========
+Figure                              Start       ECO
+==================================  ==========  ==========
+Setup WNS, SS, func                 +3.5        +3.5
+Setup TNS, SS, func                 0.0         0.0
+Hold WNS, SS, func                  +14.1       +14.1
+Hold WNS, FF, func                  +4.0        +4.0
+Hold WNS, SS, shift                 +4.4        +4.4
+Hold WNS, FF, shift                 +3.9        +3.9
+Data nets over 120 ps, SS           0           0
+==================================  ==========  ==========
+
+The change count is 19 of 782: the 11 cells of the cones and six buffers of
+slew repair added, and the two tie cells removed. No cell of revision 2 was
+resized or moved. The cone's cells stand beside the register slave in the
+west of the die, between x = 8 and 23 um and y = 46 and 127 um, and the
+removed tie cells stood at the south-west corner beside the port buffers.
+The synthesized cone used the smallest gates, which cannot drive the 45 to
+125 um from the registers to the ports within the slew limit, so eight nets
+were over 120 ps after the patch and slew repair added the six buffers. Hold
+needed no repair, and 31 nets were routed again with no router violation.
+On their own paths the responses have at least 292.3 ps of setup slack at SS
+(``s_axil_bresp[1]``, 379.7 ps for ``s_axil_rresp[1]``) and at least 80.4 ps
+of hold slack at FF (``s_axil_rresp[1]``, 114.9 ps for ``s_axil_bresp[1]``).
+
