@@ -79,3 +79,11 @@ views-eco:
 
 views-rev3:
 	$(call views_build,rev3,$(VIEWS_REV3_BASE),$(CURDIR)/constraints/late_change.sdc)
+
+# Revision 3 against revision 2, once both views folders exist: the LEF pins
+# and the SDC must be the same, and only the two response bits may gain arcs.
+.PHONY: views-diff
+
+views-diff:
+	$(PYTHON) flow/views_diff.py $(VIEWS_DIR)/rev2 $(VIEWS_DIR)/rev3 \
+	    --arcs-may-change 's_axil_bresp[1]' 's_axil_rresp[1]'
