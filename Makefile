@@ -40,10 +40,13 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
 # Every revision to GDS, the sign-off command on each configuration and the
-# project's own checks on each layout. A sign-off run holds 8 to 11 GB, so no
-# more than two go side by side: revisions 1 and 2 first, then revision 3
-# while the checks of the first two run. Each run has its own log. A failure
-# does not stop the others, and the target fails if any did.
+# project's own checks on each layout. A sign-off run of this block holds up to
+# about 25 GB at 7 jobs, and two side by side ran out of the machine's 47 GB,
+# so the runs go one after another: revision 1, then revision 2 while revision
+# 1's checks run, then revision 3 while revision 2's checks run, and revision
+# 3's checks last. Each check thus reads the parasitics of its revision's
+# sign-off run. Each run has its own log. A failure does not stop the others,
+# and the target fails if any did.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_JOBS ?= 7
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
@@ -53,16 +56,16 @@ signoff: final eco rev3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
 	run() { signoff run $$1 $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$(basename $$1 .toml).log 2>&1; }; \
-	run $(CONFIG) & first=$$!; \
+	run $(CONFIG) || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log; \
 	run $(ECO_CONFIG) & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco.log; \
-	run $(REV3_CONFIG) & third=$$!; \
 	$(MAKE) --no-print-directory placecheck || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck || status=1; \
 	$(MAKE) --no-print-directory scanshift || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP)_eco.log; \
+	run $(REV3_CONFIG) & third=$$!; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(BUILD)/eco/final/$(TOP).v \
 	    SCANSHIFT_DIR=$(BUILD)/checks/scan_eco || status=1; \
