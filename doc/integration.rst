@@ -14,10 +14,12 @@ the tile must provide at the block's boundary and what the hand-off views
 contain. The ports and their protocols are given in Tempest-FBUF Interface,
 and the function and budgets in Tempest-FBUF Specification.
 
-Figures marked "views run" were read from the views that ``make views`` and
-``make views-eco`` wrote (views run V2) from the layouts of release 1.1:
-revision 1 of sign-off run SO6 and revision 2 of ECO run E3, both built from
-commit 3c22d47. They change when the layout is rebuilt.
+Figures marked "views run" in sections 1 to 7.4 were read from the views
+that ``make views`` and ``make views-eco`` wrote (views run V2) from the
+layouts of release 1.1: revision 1 of sign-off run SO6 and revision 2 of ECO
+run E3, both built from commit 3c22d47. Those of section 7.5 come from views
+run V3 of release 1.2 (section 7.5 names its layouts). They change when the
+layout is rebuilt.
 
 
 1. Clocks
@@ -132,8 +134,11 @@ Field               Value      Reason
 ``m_axi_rready``    1          The fill path takes every beat, out of reset
 ==================  =========  ====================================================
 
-The AXI4-Lite slave returns OKAY on every response, so ``s_axil_bresp`` and
-``s_axil_rresp`` are constant 0.
+In revisions 1 and 2 the AXI4-Lite slave returns OKAY on every response, so
+``s_axil_bresp`` and ``s_axil_rresp`` are constant 0. In revision 3 it
+returns SLVERR on a write to a read-only or unmapped word and on a read of an
+unmapped word, so bit 1 of each switches and bit 0 stays 0 (section 7.5, and
+Tempest-FBUF Interface, section Responses).
 
 
 5. Pins and supplies
@@ -303,6 +308,8 @@ Command              Database read                                    Views run 
 ===================  ===============================================  ==============
 ``make views``       ``build/flow/final`` (``VIEWS_BASE``)            about 70 s
 ``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         about 70 s
+``make views-rev3``  ``build/rev3/final`` (``VIEWS_REV3_BASE``)       about 70 s
+``make views-diff``  the views of revisions 2 and 3                   about 5 s
 ===================  ===============================================  ==============
 
 ``VIEWS_DIR`` moves the output folder and ``VIEWS_THREADS`` (default 4) sets
@@ -312,3 +319,65 @@ and in both models, that each model is at its corner's voltage, and that the
 FF clock-to-output is below the SS one at every registered output (989 in the
 views run). It failed, as it must, on a copy with ``fr_ready`` taken out of
 the LEF and the SS model put in place of the FF one.
+
+``make views-diff`` compares the views of revision 3 with those of revision
+2 and fails on any difference that section 7.5 does not give: a LEF pin that
+differs, an SDC line that differs once the port budgets' reference pins are
+taken out, or a model pin other than ``s_axil_bresp[1]`` and
+``s_axil_rresp[1]`` whose timing arcs are added or removed. It prints how far
+each model pin's arcs moved, each table read at no input slew and 5.76 fF.
+It failed, as it must, without the allowance for the two response bits, on
+revision 1 against revision 2 (the late-change SDC), on a copy with one LEF
+pin moved, on a model cut off in the middle and on a missing folder.
+
+7.5 Revision 3
+--------------
+
+Revision 3 is revision 2 with the register slave's error responses of
+Tempest-FBUF Specification, section Revision 3, made as an ECO on revision
+2's routed layout. Its outline, pins, macros, clock tree and power grid are
+those of revision 2. For the tile, it changes the items below.
+
+- ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are no longer constant. Each is
+  high with ``s_axil_bvalid`` or ``s_axil_rvalid`` on a response that is
+  SLVERR, and low whenever that valid is low. They are the block's only
+  outputs that come from a gate after registers and not from a register
+  alone; no input reaches them without a register between. Bits 0 stay
+  constant 0. The tile's register master, and any monitor or tie-off check
+  that took both buses as constant, must now accept SLVERR.
+- The LEF abstract has the same 1,893 signal pins and two supply pins, shape
+  for shape, and differs only in the obstructions (151,145 rectangles against
+  revision 2's 151,169).
+- The two models gain clock-to-output arcs from ``axil_clk`` on
+  ``s_axil_bresp[1]`` and ``s_axil_rresp[1]``, which had none. Read at no
+  clock slew and 5.76 fF, the late rising arcs are 779.2 ps and 695.8 ps at
+  SS and 385.1 ps and 347.7 ps at FF, which the 640 ps output budget of
+  section 3 allows (sign-off slack of both in the revision 3 run of the
+  release). The arcs of every other pin are kept; their values move by at
+  most 2.5 ps, except the ones below. The output nets of the
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` flip-flops now also reach the
+  response gates, and grew from 3.7 to 30.0 um and from 2.6 to 9.1 um of
+  wire in the routed layout, which slows the two valid outputs. The cause of
+  the models' longer minimum period of ``axil_clk`` was not traced; it stays
+  below the 1,418 ps period by 332 ps at SS.
+
+  =================================  ===================  ===============
+  Arc, ps                            SS, rev. 2 / 3       FF, rev. 2 / 3
+  =================================  ===================  ===============
+  ``s_axil_bvalid``, late rise       524.8 / 568.5        266.8 / 286.4
+  ``s_axil_rvalid``, late rise       509.7 / 526.5        261.1 / 268.6
+  ``axil_clk`` minimum period        1,074.8 / 1,085.5    522.6 / 525.8
+  =================================  ===================  ===============
+
+- The functional SDC differs only in the reference pins of the port budgets,
+  since the register nearest the mean clock arrival is another one in this
+  layout. The shift SDC is identical.
+
+The views of revision 3 are written by ``make views-rev3`` into
+``build/views/rev3`` with ``late_change.sdc`` read on top of each mode, as
+for revision 2. In views run V3 they were written from the layout of ECO run
+E5 of release 1.2 (commit 892dc0c) and compared with revision 2's views of
+the same run, written from the layout of ECO run E4. Its views check passed
+(991 registered outputs, the two response bits among them), and so did
+``make views-diff``. The views of revisions 1 and 2 in run V3 passed their
+checks too, and their ``fr_ready`` arcs equal those of section 7.1.

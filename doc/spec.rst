@@ -784,7 +784,8 @@ an ASAP7 cell share one layout, so no wire has to change.
 
 The figures below come from run E3, the ECO on the routed layout of revision
 1 of release 1.1 (signed off as SO6), and from run SO7, the sign-off command's
-run on its result. Run E2 on the layout of release 1.0 gave the same figures. The start and the ECO's own figures use the layout tool's
+run on its result. Run E2 on the layout of release 1.0 and run E4 of release
+1.2 gave the same figures. The start and the ECO's own figures use the layout tool's
 extraction. Slack is in ps, and hold is the worst over all ends of the mode
 at that corner, timed with the limits of revision 2.
 
@@ -906,9 +907,11 @@ by register in every mode, equal to revision 2's netlist on every output but
 16.4 Results
 ------------
 
-The figures below come from run E4, the ECO on revision 2's layout (run
-SO7's). The ECO's own timing uses the layout tool's extraction, with the
-limits of revision 2, in ps.
+The figures below come from run E5 of release 1.2, the ECO on revision 2's
+layout as ECO run E4 of the same build made it. The ECO's own timing uses the
+layout tool's extraction, with the limits of revision 2, in ps. The sign-off
+figures of revisions 2 and 3 (runs SO9 and SO10) are given in the runs record
+of release 1.2.
 
 ==================================  ==========  ==========
 Figure                              Start       ECO
