@@ -45,6 +45,11 @@ SO5    7e96b8e     sign-off (rev. 2)   108,186     +3.5      0            +2.9  
 SO6    3c22d47     sign-off (rev. 1)   108,195     +5.3      0            +8.3      -         0      14,523   signoff-so6.rst
 E3     3c22d47     ECO (SO6 layout)    108,196     +3.5      0            +3.9      -         0      14,523   signoff-so6.rst
 SO7    3c22d47     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so6.rst
+SO8    892dc0c     sign-off (rev. 1)   108,195     +5.3      0            +8.3      -         0      14,523   signoff-so8.rst
+E4     892dc0c     ECO (SO8 layout)    108,196     +3.5      0            +3.9      -         0      14,523   signoff-so8.rst
+SO9    892dc0c     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so8.rst
+E5     892dc0c     ECO (E4 layout)     108,211     +3.5      0            +3.9      -         0      14,524   signoff-so8.rst
+SO10   892dc0c     sign-off (rev. 3)   108,211     +3.5      0            +3.8      -         0      14,524   signoff-so8.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -81,3 +86,9 @@ SO6 and SO7 are the sign-off runs of release 1.1, on the build of one
 ``make signoff`` from a clean checkout of commit 3c22d47, whose closure stage
 put a buffer on the ten ``scan_in`` ports that revision 1 of release 1.0 had
 left without one. E3 is the ECO of revision 2 on SO6's layout.
+
+SO8, SO9 and SO10 are the three sign-off runs of release 1.2, made inside one
+``make signoff`` of a clean checkout of commit 892dc0c. E4 is that run's ECO
+of revision 2, with E3's figures, and E5 its functional ECO of revision 3 on
+E4's layout. The hold figure of E4 and E5 is the ECO's own at FF in shift
+mode, timed with the 10 ps of uncertainty of revision 2.

@@ -32,3 +32,20 @@ tempest_fbuf_eco,setup_slack_ns,0.003503
 tempest_fbuf_eco,synth_cells,78172
 tempest_fbuf_eco,timed_endpoints,87906
 tempest_fbuf_eco,wire_length_um,1.03326e+06
+tempest_fbuf_rev3,bench_fill_latency_cycles,5
+tempest_fbuf_rev3,bench_lane_edges_per_kcycle,887
+tempest_fbuf_rev3,bench_read_latency_cycles,4
+tempest_fbuf_rev3,cell_area_um2,14523.7
+tempest_fbuf_rev3,core_area_um2,93259.7
+tempest_fbuf_rev3,die_area_um2,95939.7
+tempest_fbuf_rev3,eco_cells_changed,19
+tempest_fbuf_rev3,excepted_endpoints,8
+tempest_fbuf_rev3,exceptions,7
+tempest_fbuf_rev3,hold_slack_ns,0.003825
+tempest_fbuf_rev3,max_delays_ns,2.127
+tempest_fbuf_rev3,period_ns,0.709
+tempest_fbuf_rev3,power_mw,360.634
+tempest_fbuf_rev3,setup_slack_ns,0.003503
+tempest_fbuf_rev3,synth_cells,78194
+tempest_fbuf_rev3,timed_endpoints,87910
+tempest_fbuf_rev3,wire_length_um,1.03378e+06
