@@ -123,15 +123,46 @@ rev3-outputs:
 	    --work $(REV3_DIR)/outputs --except s_axil_bresp --except s_axil_rresp
 
 # ------------------------------------------------------------------------------
+# Register slave at other lane counts
+# ------------------------------------------------------------------------------
+
+.PHONY: rev3-lanes
+
+# The block's bench runs the built size of eight lanes, where no per-lane
+# address is left over. The register slave's own bench runs it at one, four,
+# eight and nine lanes, so that the per-lane addresses of missing lanes, and
+# lane 8 of a nine-lane build, are seen to be unmapped. REV3_LANES_RTL names
+# the register slave under test, so that the bench can be run on another.
+REV3_LANES     ?= 1 4 8 9
+REV3_LANES_RTL ?= $(REV3_SRC)/rtl/fbuf_regs.sv
+REV3_LANES_DIR ?= $(REV3_DIR)/lanes
+
+rev3-lanes: rev3-src
+	@rm -rf $(REV3_LANES_DIR) && mkdir -p $(REV3_LANES_DIR)
+	@fail=0; for lanes in $(REV3_LANES); do \
+	    dir=$(REV3_LANES_DIR)/lanes_$$lanes; \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	        --top-module fbuf_regs_tb -GLANES=$$lanes -Mdir $$dir -o fbuf_regs_tb \
+	        $(REV3_SRC)/rtl/fbuf_pkg.sv $(REV3_LANES_RTL) $(REV3_SRC)/tb/fbuf_regs_tb.sv \
+	        > $$dir.build.log 2>&1 || { tail -20 $$dir.build.log; fail=1; continue; }; \
+	    $$dir/fbuf_regs_tb > $$dir.log 2>&1 || true; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir.log | tail -n 1); \
+	    printf 'LANES %-2s %s\n' $$lanes "$${last:-no verdict}"; \
+	    grep -E -m 6 '^(writes|cycles|FAIL)' $$dir.log | sed 's/^/    /' || true; \
+	    [ "$$last" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+# ------------------------------------------------------------------------------
 # Sign-off and the project's checks
 # ------------------------------------------------------------------------------
 
 .PHONY: rev3-checks
 
 # The project's own checks on revision 3's layout, after its sign-off run has
-# written the parasitics
+# written the parasitics, and the register slave's bench at other lane counts
 rev3-checks: rev3-src
 	@status=0; \
+	$(MAKE) --no-print-directory rev3-lanes || status=1; \
 	$(MAKE) --no-print-directory rev3-equiv || status=1; \
 	$(MAKE) --no-print-directory rev3-outputs || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck SIM_DESIGN=$(REV3_DESIGN) SIM_DIR=$(REV3_DIR)/tb || status=1; \
