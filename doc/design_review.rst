@@ -235,8 +235,11 @@ outside this review and are covered by the ECO's own checks and sign-off.
      - The unmapped rule counts lanes at or above the smaller of ``LANES``
        and 8, and the interface says that lane 8 of a nine-lane build has no
        registers and keeps a credit threshold of 1.
-     - not covered by a run: the testbench cannot override ``LANES``, so the
-       nine-lane outcome rests on the RTL alone
+     - ``make rev3-lanes``: the register slave's own bench at nine lanes
+       writes every word and sees lane 8's threshold stay at 1 and its
+       words answered as unmapped; at one and four lanes it sees the
+       per-lane words of the missing lanes unmapped (runs record L1). The
+       block's bench still runs eight lanes only
    * - C3
      - A write and a read of ``CREDIT_THRESHOLD[0]``. An AR at the edge of
        the later of AW and W returns the old value, and an AR one edge later

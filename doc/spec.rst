@@ -840,15 +840,32 @@ The RTL, bench, constraints and scripts of revision 1 stay as they are, so
 that revisions 1 and 2 can still be rebuilt. A change of RTL or bench made by
 an ECO is a patch in ``eco/``, and ``make`` applies it to a copy in
 ``build/rev3/src`` together with a design description that names the copy.
-Three patches make revision 3.
+Four patches make revision 3.
 
-======================  =====================================================================
-Patch                   Change
-======================  =====================================================================
-``fbuf_regs.patch``     ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` decoded from the held word address and the valid flag
-``fbuf_ref.patch``      The reference model gives each address its class and expected response
-``fbuf_tb.patch``       Every B and R transfer compared with the model, and the register run extended
-======================  =====================================================================
+========================  =====================================================================
+Patch                     Change
+========================  =====================================================================
+``fbuf_regs.patch``       ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` decoded from the held word address and the valid flag
+``fbuf_ref.patch``        The reference model gives each address its class and expected response
+``fbuf_tb.patch``         Every B and R transfer compared with the model, and the register run extended
+``fbuf_regs_tb.patch``    A new bench of the register slave alone, at any lane count
+========================  =====================================================================
+
+The block's bench runs the built size of eight lanes, where every per-lane
+word belongs to a lane, so the rule that the per-lane words of lanes at or
+above the smaller of ``LANES`` and 8 are unmapped has no address to act on
+there. The register slave's own bench (``make rev3-lanes``) runs it at one,
+four, eight and nine lanes. It reads every word of the map from reset, writes
+each with all ones, reads each again, and then writes the first 16 words with
+partial and empty strobes, taking AW and W in each order and leaving B and R
+waiting on ready for up to two cycles. Each response, each read value, and the
+enable and threshold outputs of every lane after each write are compared with
+the register table and the response table of Tempest-FBUF Interface, section
+5; BRESP and RRESP must be 0 while their valid is low and hold while it waits.
+At nine lanes it thus sees lane 8 keep a credit threshold of 1 while every
+word is written. It fails on revision 1's register slave, and on each of six
+hand-made mutants of the patched one at one lane count or more (runs record
+L1).
 
 16.2 Logic
 ----------
