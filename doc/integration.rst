@@ -357,9 +357,12 @@ those of revision 2. For the tile, it changes the items below.
   most 2.5 ps, except the ones below. The output nets of the
   ``s_axil_bvalid`` and ``s_axil_rvalid`` flip-flops now also reach the
   response gates, and grew from 3.7 to 30.0 um and from 2.6 to 9.1 um of
-  wire in the routed layout, which slows the two valid outputs. The cause of
-  the models' longer minimum period of ``axil_clk`` was not traced; it stays
-  below the 1,418 ps period by 332 ps at SS.
+  wire in the routed layout, which slows the two valid outputs. The models'
+  minimum period of ``axil_clk`` grew by 10.75 ps at SS (run T1): its worst
+  path starts at ``u_regs.read_word[4]``, whose output the read decode now
+  also loads, and that register's clock-to-output delay grew by 6.4 ps and
+  the next cells' by 4.1 ps. It stays below the 1,418 ps period by 332 ps at
+  SS.
 
   =================================  ===================  ===============
   Arc, ps                            SS, rev. 2 / 3       FF, rev. 2 / 3

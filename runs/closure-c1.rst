@@ -3,7 +3,7 @@
 .. Runs C1 to C10, clock tree and lane port closure
 .. ----------------------------------------------------------------------------
 
-==============================================
+===============================================
 Runs C1 to C10: clock tree and lane port timing
 ===============================================
 
@@ -53,17 +53,17 @@ at FF, in ps.
 Run    Change                                               Cells     Setup   Hold   Outcome
 =====  ===================================================  ========  ======  =====  ===============================
 C1     clock trunks on M5 to M7, bank taps moved to the     111,774   -52.8   +0.6   gate outputs drove the tap
-       banks' midpoint, every port buffered, setup margin                          wires, 280 ps clock slew; the
-       10 ps, parasitics read per corner                                           taps went back
+       banks' midpoint, every port buffered, setup margin                            wires, 280 ps clock slew; the
+       10 ps, parasitics read per corner                                             taps went back
 C2     as C1 with the taps beside the tree                  106,887   +10.6   -3.4   sign-off: setup +14.2, hold
-                                                                                   -7.3 (19 lane inputs), ports
-                                                                                   all buffered
+                                                                                     -7.3 (19 lane inputs), ports
+                                                                                     all buffered
 C3     tree slew aim 60 ps, LVT bank taps                   107,371   -4.4    -2.3   latency unchanged, dropped
 C4     as C3, sink clusters of 64 within 60 um              107,675   +12.0   -7.6   latency +20 ps, dropped
 C5     C2 tree, lane clock gates ICGx3 LVT, LVT bank taps   106,555   -5.7    +10.3  sign-off setup -5.4; hold met
 C6     C5 with hold repair in LVT and SLVT buffers only     108,185   +1.4    +10.2  sign-off setup +5.3, hold +8.3
 C7     C6 with a root buffer beside each lane gate for      109,368   -1.2    +9.8   the tree builder copied the
-       the lane's ungated flops                                                    roots down to the leaves
+       the lane's ungated flops                                                      roots down to the leaves
 C8     as C7 without copies of gates                        107,139   +8.4    +3.0   hold window smaller, dropped
 C9     C6 with SLVT hold buffers only                       108,441   +0.8    +11.1  no gain, SLVT share 21.9 %
 C10    C6 with a buffer put back on each bare scan port     107,360   -7.9    +11.4  lane inputs lost 9 ps, dropped

@@ -92,3 +92,15 @@ SO8, SO9 and SO10 are the three sign-off runs of release 1.2, made inside one
 of revision 2, with E3's figures, and E5 its functional ECO of revision 3 on
 E4's layout. The hold figure of E4 and E5 is the ECO's own at FF in shift
 mode, timed with the 10 ps of uncertainty of revision 2.
+
+2. Other runs
+=============
+
+Runs of a bench alone, and readings of an earlier build, are listed below.
+
+=====  ==========  ==================================================  =======  ==================
+Run    Commit      What ran                                            Verdict  Record
+=====  ==========  ==================================================  =======  ==================
+L1     736a3cd     revision 3's register slave at 1, 4, 8 and 9 lanes  pass     bench-l1.rst
+T1     892dc0c     paths of SO9, SO10 and views V3 read, none built    -        trace-t1.rst
+=====  ==========  ==================================================  =======  ==================

@@ -92,7 +92,9 @@ revision 2's, ``s_axil_araddr[2]`` to ``u_regs.read_word[0]`` (+7.1 ps),
 is a register whose output now also feeds the read decode. At FF in shift
 mode the worst end, ``lane_list_ready[2]`` to lane 2's ``list_loaded``, is
 the same in both and rose from +2.9 to +3.8 ps; it lies far from the ECO's
-cells, and the cause was not traced.
+cells. Run T1 later traced the change to the reference register of the port
+budget, whose clock arrives 0.9 ps later in revision 3; every delay on the
+path is equal.
 
 Excerpt of the revision 3 report (``build/signoff/tempest_fbuf_rev3/report.json``),
 item by item:
@@ -130,17 +132,17 @@ Cells changed, as the ECO's ``changes.rpt`` lists them (x and y of the lower
 left corner, um). The sign-off command counted the same: 17 added, 2
 removed, none resized or moved, 31 nets routed again.
 
-=========================  ======================================  ================  ======================
-Cells                      Kind                                    Count             Where
-=========================  ======================================  ================  ======================
-``rev3_*``                 cone cells of the two decodes: INVxp33  11 added          x 8.6 to 23.2,
-                           (2), INVxp67 (2), NOR2xp33 (2),                           y 46.2 to 99.4
-                           NAND2xp5, NAND2xp33, NAND3xp33,
-                           O2A1O1Ixp33, AO32x1
-``load_slew*``             slew repair: BUFx2 (4), BUFx3, HB1xp67  6 added           x 8.8 to 22.9,
-                                                                                     y 46.2 to 127.2
-``_140597_``, ``_140599_`` TIELOx1 that fed the two port buffers   2 removed         x 2.4 to 2.9, y 2.2
-=========================  ======================================  ================  ======================
+===============================  ======================================  ================  ======================
+Cells                            Kind                                    Count             Where
+===============================  ======================================  ================  ======================
+``rev3_*``                       cone cells of the two decodes: INVxp33  11 added          x 8.6 to 23.2,
+                                 (2), INVxp67 (2), NOR2xp33 (2),                           y 46.2 to 99.4
+                                 NAND2xp5, NAND2xp33, NAND3xp33,
+                                 O2A1O1Ixp33, AO32x1
+``load_slew*``                   slew repair: BUFx2 (4), BUFx3, HB1xp67  6 added           x 8.8 to 22.9,
+                                                                                           y 46.2 to 127.2
+``_140597_``, ``_140599_``       TIELOx1 that fed the two port buffers   2 removed         x 2.4 to 2.9, y 2.2
+===============================  ======================================  ================  ======================
 
 The new cells stand beside the register slave in the west of the die. The
 removed tie cells stood at the south-west corner beside the port buffers of
