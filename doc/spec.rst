@@ -27,6 +27,7 @@ Revision  Content
 1         The base design, as described in sections 1 to 14
 2         The late change of section 15: hold uncertainty 10 ps and data transition 120 ps, by ECO on the routed database of revision 1
 3         The register responses of section 16: SLVERR for bad register accesses, by ECO on the routed database of revision 2
+4         The power respin of section 17: clock gates on the macro ports and list entries, spare cells, laid out afresh on revision 3's outline
 ========  ==========================================================================
 
 The RTL of revision 1 is frozen at commit 309ef2d. A later change of the RTL
@@ -955,3 +956,161 @@ On their own paths the responses have at least 292.3 ps of setup slack at SS
 (``s_axil_bresp[1]``, 379.7 ps for ``s_axil_rresp[1]``) and at least 80.4 ps
 of hold slack at FF (``s_axil_rresp[1]``, 114.9 ps for ``s_axil_bresp[1]``).
 
+
+
+17. Revision 4: power respin
+============================
+
+Revision 4 is a full-layer respin of revision 3 for power. It keeps revision
+3's function, cycle timing, outline, pins and pin order, so that it drops into
+the tile unchanged, and it must draw at most 288 mW on the workload, 20% below
+revision 3's 360.6 mW (run SO10), with a standard-cell area no larger than
+revision 3's 14,523.7 um2. Every other limit of revision 2 holds from the
+start. The block is synthesized, placed, clocked and routed afresh on revision
+3's outline.
+
+The RTL of revision 4 is a patch set on revision 3's patched copy
+(``eco/rev4``), applied by ``make rev4-src`` into ``build/rev4/src``. The
+patches read as the difference from revision 3, revisions 1 to 3 stay
+buildable from the same tree, and revision 3's bench and reference model come
+with the copy unchanged. Revision 4 is judged on that bench as it is.
+
+17.1 Where the power goes
+-------------------------
+
+Revision 3's workload power (run SO10) splits as below, from the sign-off
+command's instance table at the typical corner.
+
+=========================================  ==========  ======================================================
+Group                                      Power       Note
+=========================================  ==========  ======================================================
+Macro allowance of the specification       134.0 mW    4 mW a bank, 1.5 mW a register file, fixed
+Banks, Liberty power                       125.8 mW    Internal power on the clock pin in every lane clock
+Tag table register files                   15.4 mW     Both clocks run in every cycle
+Descriptor queue register files            15.4 mW     Both clocks run in every cycle
+Flip-flops (19,177)                        35.3 mW     Almost all clock pin power
+Buffers and inverters                      33.0 mW     Clock tree and repair, mostly switching
+Other logic                                1.6 mW
+All                                        360.6 mW
+=========================================  ==========  ======================================================
+
+A bank charges its clock pin's internal power on every edge, whether its
+enable is set or not. In the workload a bank is enabled in 25.6% of the
+cycles (a read enables one bank of four, a fill all four), the queue register
+files' ports in 4.4%, and the tag table's ports in 57% and 10% of the cycles.
+The list queue of each lane holds 32 entries of 34 bits, 8,704 flip-flops in
+all, each of which reloads itself through a multiplexer in every cycle in
+which its entry is not written.
+
+17.2 Clock gates
+----------------
+
+Revision 4 clocks each macro port and each list entry only in the cycles that
+write or read it. Every gate is the kit's integrated clock gate (ICG, a latch
+that is open while its clock is low, then an AND) behind the
+``fbuf_clock_gate`` wrapper. The gates are listed below.
+
+======================  =====  ======================  ===========================================  ===========
+Gate                    Count  Clock in                Enable                                       Test enable
+======================  =====  ======================  ===========================================  ===========
+Lane (revision 1)       8      ``clk``                 Section 8                                    test_mode
+Bank                    32     Lane clock              The bank's enable (``ce_in``)                test_mode
+Register file write     4      ``clk``                 The port's write enable (``wen_in``)         test_mode
+Register file read      4      ``clk``                 The port's read enable (``ren_in``)          test_mode
+List entry              256    Lane clock              ``list_push`` and write pointer equal entry  scan_en
+======================  =====  ======================  ===========================================  ===========
+
+A macro gate takes the same enable as the port it clocks, and that port keeps
+its enable, so the macro sees no edge only in a cycle in which it would hold
+its output and its contents. Its function is thus the same in every mode.
+
+A list entry's flip-flops lose their reload multiplexer and are clocked only
+when the entry is written. Such an entry has no enable of its own, so its gate
+must keep gating wherever the block works, test mode included: its test
+enable is ``scan_en``, which passes every edge in scan shift and is low in
+capture and in use.
+
+Each enable is computed in the cycle before the edge that it passes, from
+flip-flops of that cycle, as the macros' enables were. The bank enable comes
+from the fill path register and the lane's read queue, the register file
+enables from the queue pointers and the tag table's request registers, and a
+list entry's enable from the splitter's registered push and the lane's write
+pointer. The latch holds the enable through the high phase, so a change after
+the edge cannot shorten or split a pulse.
+
+17.3 Enable timing
+------------------
+
+A gate's enable must arrive before the gate's own clock edge, which comes
+earlier than its loads' edge by the gate's delay and the wire below it, about
+40 ps at SS.
+
+- A bank gate stands beside its bank's clock pin and hangs on the lane's bank
+  tap (section 11), so it is clocked about 50 + 40 ps ahead of the lane's
+  flip-flops. In revision 3 the bank enables had at least 115 ps of setup
+  slack at the bank at SS (run SO10), which leaves about 75 ps at the gate.
+- A register file gate stands beside its port's clock pin and hangs on the
+  ungated tree at the buffer from which the pin is reached at the mean
+  arrival of the ungated flip-flops, as revision 3's ports were reached as
+  sinks of the tree. Left on the tree as a sink, the gate came a gate and a
+  buffer late (75 ps), and the read path from the descriptor queue to the
+  splitter missed by 85 ps. The queue's read enable had 54 ps of slack at
+  the register file in revision 3, the least of the four enables.
+- A list entry gate is a sink of its lane's tree, so it is clocked as the
+  lane's flip-flops are and its entry one gate later. Its enable comes from
+  registers, one wire across the die from the splitter.
+
+17.4 Scan and reset
+-------------------
+
+Scan shift holds ``scan_en`` and ``test_mode`` at 1, so every gate passes
+every edge and every flip-flop, the list entries included, shifts. The
+macros are outside the chains and are clocked with their own enables in
+shift. No macro and no list entry has a reset, and the lane gate is open
+during its lane's reset (section 8), so reset reaches every flip-flop that has
+one as in revision 3. The gates' latches start unknown and take their enable
+in the first low phase of the clock.
+
+17.5 Power budget
+-----------------
+
+The savings below are estimates from revision 3's activity (run SO10) and the
+instance table, before layout. A gate's own power and its share of the tree
+are counted against it.
+
+===============================  =============  ===============  ====================================
+Change                           Revision 3     Saving, planned  Cost
+===============================  =============  ===============  ====================================
+Bank gates                       125.8 mW       90 mW            32 gates for 32 bank buffers
+Queue register file gates        15.4 mW        14 mW            4 gates
+Tag table register file gates    15.4 mW        10 mW            4 gates
+List entry gates                 about 16 mW    15 mW            256 gates, 8,704 multiplexers less
+Lane tree leaves                 18.3 mW        4 mW             Fewer leaf buffers in the lane trees
+All                              360.6 mW       133 mW           About 225 mW expected
+===============================  =============  ===============  ====================================
+
+Synthesis of revision 4 gives 68,564 cells and 8,498.3 um2 of standard cells,
+against 78,230 cells and 9,249.5 um2 for revision 3's RTL, because the list
+entries lose their multiplexers. That margin pays for the 304 gates, the
+spare cells and the late change's stricter hold and slew repair.
+
+17.6 Spare cells
+----------------
+
+Spare cells are placed for metal-only changes, in groups on a grid over the
+standard-cell area, where the grid point lies at least 6 um from every macro.
+A group holds one flip-flop (DFFHQNx1), two NAND2, two NOR2, one AOI22, one
+inverter and one BUFx2, all RVT, and a tie-low cell whose output holds every
+input of the group. Outputs are left open. The flip-flop is a plain one,
+outside the scan chains, and its clock pin is on the ungated root of ``clk``,
+so that a change that takes it needs no clock wire. Every name starts with
+``spare_``. A metal-only change takes a group's cell by cutting its input
+from the tie net and wiring it to the new function's nets on M2 to M7, then
+routes only the touched nets.
+
+The sign-off checks take the spare cells as they are. They are placed and
+legal, tied inputs are constants, and open outputs have no load. The
+equivalence checks find no partner for a spare flip-flop, whose output
+nothing reads, and timing sees its data pin fed by a constant. The spare
+cells count in the cell census, the cell area and the power. The project's
+scan check leaves the spare flip-flops out of the chains by name.
