@@ -269,3 +269,79 @@ outside this review and are covered by the ECO's own checks and sign-off.
        transfer, the transfer served and its value checked) and
        ``+test=regs`` of revision 3 (``rst_n`` asserted 0 to 11 cycles into
        an access of each class, with the outcome of its class)
+
+3. Revision 4 clock gates
+=========================
+
+The clock gates and spare cells of revision 4 were reviewed against the
+requirements, Tempest-FBUF Interface and section 17 of the specification
+alone, before layout. The review worked a fill and a read to one lane in one
+cycle, a lane disabled with fills outstanding, both resets and their first
+cycles, the gates' latches after power-up, scan shift and capture, the
+AXI4-Lite domain, a tag freed and reused, the head advance over four lines,
+glitches, the enable timing of the bank and list entry gates, equivalence to
+the ungated design and the power arithmetic. Those cases showed no fault. The
+four findings are listed below. Two of them rest on parts of the design that
+the review did not have, which were then read in the RTL and the layout.
+The review also found that section 17 counted the lane gates among the new
+gates (296 are new) and summed the planned savings to 225 mW where they give
+227.6 mW, both corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The descriptor queue's read enable had 54 ps of setup slack at the
+       register file in revision 3, and the gate's clock comes about 40 ps
+       before the pin's. The queue's read path to the splitter, the block's
+       longest, needs the pin clocked early, which takes the same amount
+       from the enable. Both may not close at once.
+     - high
+     - The register file gates hang on the ungated tree 40 ps ahead of the
+       mean arrival of the ungated flops (``PORT_CLOCK_ADVANCE``), which
+       gives the read path the time that revision 1's tree gave it by
+       chance. Both paths are timed by sign-off, and the figures are in
+       section 17.7.
+     - Sign-off timing of revision 4 at SS (setup of each register file
+       gate's enable and of the read path to the splitter)
+   * - G2
+     - With 256 tags outstanding, a freed tag is taken by the next request.
+       If the table's read of the freed tag and the write of its new entry
+       fall on one edge, the read and write clocks now come from two gates,
+       and the read could return the new entry.
+     - medium
+     - None needed. In the RTL a beat's table read is at the edge that ends
+       its lookup cycle, the tag returns to the free map at that edge, the
+       offer queue takes it one edge later and the splitter's table write
+       comes one edge after that at the earliest. A read and a write of one
+       word on one edge can only come from a stray beat, whose entry is
+       dropped. The descriptor queue reads only words written in an earlier
+       cycle. The two gates of each register file stand beside their pins.
+     - ``+test=ooo_errors`` (stray and repeated IDs) and ``+test=workload``
+       of the bench, on revision 4's RTL and final netlist
+   * - G3
+     - Section 17.6 put the spare flip-flops' clock pins on the ungated root
+       of ``clk``, where a flip-flop taken into a path by a metal-only change
+       would be clocked early by the whole insertion delay and fail hold.
+     - medium
+     - Not a fault of the layout, a fault of the text. The spare flip-flops
+       are connected to ``clk`` before the tree is built, so they are sinks
+       of the balanced ungated tree (``spare_0_dff`` is on
+       ``clknet_leaf_142_clk`` with register block counters). Section 17.6
+       says so, and their clock power is in the workload power.
+     - The clock tree database of revision 4 and the sign-off clock checks
+   * - G4
+     - The SLVT share is limited to 32% of cells. The list entries lose
+       about 9,700 multiplexer cells, which are off the critical paths, so
+       the share rises by a factor of 1.14 at the same SLVT count, and the
+       7% hold buffer limit tightens the same way.
+     - low
+     - Both limits are measured on revision 4's layout by the project's
+       targets check.
+     - ``make rev4-checks`` (targets on revision 4's final layout)

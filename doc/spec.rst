@@ -1086,12 +1086,12 @@ Queue register file gates        15.4 mW        14 mW            4 gates
 Tag table register file gates    15.4 mW        10 mW            4 gates
 List entry gates                 about 16 mW    15 mW            256 gates, 8,704 multiplexers less
 Lane tree leaves                 18.3 mW        4 mW             Fewer leaf buffers in the lane trees
-All                              360.6 mW       133 mW           About 225 mW expected
+All                              360.6 mW       133 mW           About 228 mW expected
 ===============================  =============  ===============  ====================================
 
 Synthesis of revision 4 gives 68,564 cells and 8,498.3 um2 of standard cells,
 against 78,230 cells and 9,249.5 um2 for revision 3's RTL, because the list
-entries lose their multiplexers. That margin pays for the 304 gates, the
+entries lose their multiplexers. That margin pays for the 296 new gates, the
 spare cells and the late change's stricter hold and slew repair.
 
 17.6 Spare cells
@@ -1102,9 +1102,9 @@ standard-cell area, where the grid point lies at least 6 um from every macro.
 A group holds one flip-flop (DFFHQNx1), two NAND2, two NOR2, one AOI22, one
 inverter and one BUFx2, all RVT, and a tie-low cell whose output holds every
 input of the group. Outputs are left open. The flip-flop is a plain one,
-outside the scan chains, and its clock pin is on the ungated root of ``clk``,
-so that a change that takes it needs no clock wire. Every name starts with
-``spare_``. A metal-only change takes a group's cell by cutting its input
+outside the scan chains. It is connected to ``clk`` before the clock tree is
+built, so it is a sink of the balanced ungated tree, and a change that takes
+it needs no clock wire. Every name starts with ``spare_``. A metal-only change takes a group's cell by cutting its input
 from the tie net and wiring it to the new function's nets on M2 to M7, then
 routes only the touched nets.
 
