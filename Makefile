@@ -27,6 +27,7 @@ all: route
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/rev3.mk
+-include eco/rev4.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -39,20 +40,36 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
-# Every revision to GDS, the sign-off command on each configuration and the
-# project's own checks on each layout. A sign-off run of this block holds up to
-# about 25 GB at 7 jobs, and two side by side ran out of the machine's 47 GB,
-# so the runs go one after another: revision 1, then revision 2 while revision
-# 1's checks run, then revision 3 while revision 2's checks run, and revision
-# 3's checks last. Each check thus reads the parasitics of its revision's
-# sign-off run. Each run has its own log. A failure does not stop the others,
-# and the target fails if any did.
+# Release 2.0: revision 4 to GDS, the sign-off command on its configuration,
+# and the project's own checks on its layout, which read the parasitics of
+# that sign-off run. Revision 4 keeps revision 3's outline and pins, which its
+# sign-off compares with revision 3's final layout, so revisions 1 to 3 are
+# built first. The run has its own log, and the target fails if the sign-off
+# run or any check fails.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_JOBS ?= 7
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-signoff: final eco rev3
+signoff: final eco rev3 rev4
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	status=0; \
+	signoff run $(REV4_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP)_rev4.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP)_rev4.log; \
+	$(MAKE) --no-print-directory rev4-checks || status=1; \
+	exit $$status
+
+# Release 1.2: revisions 1 to 3 to GDS, the sign-off command on each
+# configuration and the project's own checks on each layout. A sign-off run of
+# this block holds up to about 25 GB at 7 jobs, and two side by side ran out of
+# the machine's 47 GB, so the runs go one after another: revision 1, then
+# revision 2 while revision 1's checks run, then revision 3 while revision 2's
+# checks run, and revision 3's checks last. Each check thus reads the
+# parasitics of its revision's sign-off run. Each run has its own log. A
+# failure does not stop the others, and the target fails if any did.
+.PHONY: signoff-1.2
+
+signoff-1.2: final eco rev3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
 	run() { signoff run $$1 $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$(basename $$1 .toml).log 2>&1; }; \
