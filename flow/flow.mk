@@ -103,6 +103,7 @@ flow-route:
 # finishing stage takes its result in place of that database.
 CLOSURE_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_CONFIG):Placement $(FLOW_CONFIG):Routing \
                  flow/closure.tcl flow/routing_layers.tcl
+CLOSURE_SCRIPT ?= $(CURDIR)/flow/closure.tcl
 
 closure: route
 	@$(FLOW_STAGE) $(FLOW_STAMPS)/closure $(FLOW_OUT)/closure/$(TOP).odb $(CLOSURE_INPUTS) -- \
@@ -112,7 +113,7 @@ closure: route
 flow-closure:
 	rm -f $(FLOW_RESULTS)/5_4_closure.odb
 	cp $(FLOW_OUT)/route/$(TOP).odb $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CLOSURE_SCRIPT) RUN_LOG_NAME_STEM=5_4_closure
 	@test -f $(FLOW_RESULTS)/5_4_closure.odb || { echo "closure: no database written"; exit 1; }
 	cp $(FLOW_RESULTS)/5_4_closure.odb $(FLOW_OUT)/closure/$(TOP).odb
 

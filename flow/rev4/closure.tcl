@@ -1,0 +1,242 @@
+# ------------------------------------------------------------------------------
+# closure.tcl
+# Revision 4 closure: port buffers and hold buffers routing left spare
+# ------------------------------------------------------------------------------
+
+# Setup repair in placement turns the buffers of some scan inputs into
+# inverter pairs before the clock tree stage rewires the chain ends, and a
+# buffer put back at the clock tree stage moves the repair of every later
+# stage. Here, on the routed design, each input port whose net meets no buffer
+# gets one beside its pin. Only the new cells move, and only the nets on their
+# pins are routed again, so every other wire and cell stays as routed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_SCRIPTS)/reports.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef $::env(RESULTS_DIR)/5_4_closure.spef
+    write_spef $spef
+    foreach corner {WC BC} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc figures {} {
+    list [worst_slack -max -corner WC] [worst_slack -min -corner BC] [worst_slack -min -corner WC]
+}
+
+extract
+set before [figures]
+
+# ------------------------------------------------------------------------------
+# Ports without a buffer
+# ------------------------------------------------------------------------------
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc buffered {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set bare_inputs  {}
+set bare_outputs {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports || ![llength [$net getITerms]] || [buffered $net]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend bare_inputs $bterm
+    } else {
+        lappend bare_outputs [$bterm getName]
+    }
+}
+if {[llength $bare_outputs]} {
+    utl::warn FLW 971 "outputs without a buffer are left to the routed-design check: $bare_outputs"
+}
+
+# ------------------------------------------------------------------------------
+# Buffers
+# ------------------------------------------------------------------------------
+
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        dict set fillers [[$inst getMaster] getName] 1
+    }
+}
+remove_fillers
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+global_route -start_incremental
+
+# Each buffer goes to the core edge beside its pin; legalization then takes it
+# to the nearest free site.
+set core [$block getCoreArea]
+set new_cells {}
+foreach bterm $bare_inputs {
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+                    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    lappend new_cells [get_full_name $buffer]
+}
+if {[llength $new_cells]} {
+    set_dont_touch [get_cells $new_cells]
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Hold buffers that routing left spare
+# ------------------------------------------------------------------------------
+
+# The lane inputs carry hold buffers sized on the placement's estimate, and
+# routed they can hold far more than the aim while setup misses at SS. A hold
+# buffer that drives one pin, on an input port path that misses setup, is
+# taken out while the hold slack at FF of the register behind it stays
+# CLOSURE_HOLD_KEEP (ps) above the repair's own margin, each removal counted
+# at its own delay, and until the setup miss is covered with
+# CLOSURE_SETUP_KEEP (ps) to spare.
+proc pin_delay {name edge_kind} {
+    set delay 0.0
+    foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_${edge_kind}_$edge] \
+                             - [get_property [get_pins $name/A] arrival_${edge_kind}_$edge])}]
+    }
+    return $delay
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name]} continue
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} continue
+    set setup_paths [find_timing_paths -through [get_pins $name/Y] -path_delay max -corner WC -slack_max 0]
+    if {![llength $setup_paths]} continue
+    set setup_path [lindex $setup_paths 0]
+    if {![get_property [get_property $setup_path startpoint] is_port]} continue
+    set hold_path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner BC] 0]
+    lappend candidates [list $name \
+        [get_full_name [get_property $setup_path endpoint]] [get_property $setup_path slack] \
+        [get_full_name [get_property $hold_path endpoint]] [get_property $hold_path slack] \
+        [pin_delay $name max] [pin_delay $name min]]
+}
+
+set removed {}
+set merged  {}
+set need {}
+set room {}
+foreach candidate [lsort -real -index 2 $candidates] {
+    lassign $candidate name setup_end setup hold_end hold delay_max delay_min
+    if {![dict exists $need $setup_end]} {
+        dict set need $setup_end [expr {$::env(CLOSURE_SETUP_KEEP) - $setup}]
+    }
+    if {![dict exists $room $hold_end]} {
+        dict set room $hold_end [expr {$hold - $::env(HOLD_SLACK_MARGIN) - $::env(CLOSURE_HOLD_KEEP)}]
+    }
+    if {[dict get $need $setup_end] <= 0 || $delay_min > [dict get $room $hold_end]} continue
+    set inst [$block findInst $name]
+    lappend merged [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    lappend removed $name
+    dict set need $setup_end [expr {[dict get $need $setup_end] - $delay_max}]
+    dict set room $hold_end [expr {[dict get $room $hold_end] - $delay_min}]
+}
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+utl::info FLW 973 "[llength $removed] of [llength $candidates] hold buffers on input paths that missed setup taken out"
+
+# ------------------------------------------------------------------------------
+# Routing of the new cells' nets
+# ------------------------------------------------------------------------------
+
+set touched {}
+foreach name $merged {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_closure_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement [dict keys $fillers]
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract
+set after [figures]
+
+set channel [open $::env(FLOW_OUT)/reports/closure.rpt w]
+puts $channel [format "%-28s %s" "ports buffered" [llength $new_cells]]
+foreach bterm $bare_inputs name $new_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $channel [format "  %-26s %s %s at %.3f %.3f" [$bterm getName] $name [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $channel [format "%-28s %d" "hold buffers removed" [llength $removed]]
+foreach name $removed {
+    puts $channel "  $name"
+}
+puts $channel [format "%-28s %d" "nets routed again" [dict size $touched]]
+puts $channel [format "%-28s %10s %10s" "" before after]
+foreach label {"setup WNS WC (ps)" "hold WNS BC (ps)" "hold WNS WC (ps)"} value_before $before value_after $after {
+    puts $channel [format "%-28s %10.1f %10.1f" $label $value_before $value_after]
+}
+close $channel
+utl::info FLW 974 "[llength $new_cells] port buffers added, [llength $removed] hold buffers removed, [dict size $touched] nets routed again"
+
+save_stage closure
+orfs_write_db $::env(RESULTS_DIR)/5_4_closure.odb
