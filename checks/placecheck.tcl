@@ -105,8 +105,9 @@ if {![file exists $netlist]} {
     }
     close $channel
     set start [expr {$synth_area / ($core_w * $core_h)}]
-    check {$synth_cells > 0 && abs($start - 0.60) < 0.01} \
-        [format "starting utilization %.1f %% of %d synthesized cells and macros is 60 %%" [expr {100 * $start}] $synth_cells]
+    set start_aim [expr {[info exists ::env(PLACECHECK_START_PCT)] ? $::env(PLACECHECK_START_PCT) : 60}]
+    check {$synth_cells > 0 && abs(100 * $start - $start_aim) < 1} \
+        [format "starting utilization %.1f %% of %d synthesized cells and macros is %s %%" [expr {100 * $start}] $synth_cells $start_aim]
 }
 
 set placed_area 0.0
@@ -400,11 +401,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Spare flip-flops (spare_*) stay plain, outside the chains.
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr plain
+    }
 }
-check {$plain == 0} "no plain flop is left ($plain)"
+check {$plain == 0} "no plain flop is left but the $spare_flops spare flops ($plain)"
 
 set on_chains 0
 set axil_chains 0

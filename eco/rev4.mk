@@ -131,8 +131,9 @@ views-rev4:
 
 .PHONY: rev4-checks
 
-# After revision 4's sign-off run has written the parasitics. The starting
-# utilization is reported against revision 4's own floorplan figure.
+# After revision 4's sign-off run has written the parasitics. Revision 4 keeps
+# revision 3's outline, and its starting utilization is reported against
+# revision 1's 60 %.
 REV4_START_UTILIZATION_PCT ?= 60
 
 rev4-checks: rev4-src
@@ -140,7 +141,9 @@ rev4-checks: rev4-src
 	$(MAKE) --no-print-directory rev4-equiv || status=1; \
 	$(MAKE) --no-print-directory rev4-equiv-rev3 || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck SIM_DESIGN=$(REV4_DESIGN) SIM_DIR=$(REV4_DIR)/tb || status=1; \
-	$(MAKE) --no-print-directory placecheck PLACECHECK_DEF=$(REV4_FLOW_OUT)/place/$(TOP).def || status=1; \
+	$(MAKE) --no-print-directory placecheck PLACECHECK_DEF=$(REV4_FLOW_OUT)/place/$(TOP).def \
+	    PLACECHECK_ENV="PLACECHECK_NETLIST=$(REV4_SYNTH) PLACECHECK_CONFIG=$(REV4_FLOW_CONFIG) PLACECHECK_START_PCT=$(REV4_START_UTILIZATION_PCT)" \
+	    || status=1; \
 	$(MAKE) --no-print-directory flowcheck FLOWCHECK_DEF=$(REV4_FLOW_OUT)/closure/$(TOP).def \
 	    FLOWCHECK_SUMMARY=$(REV4_FLOW_OUT)/reports/closure_summary.rpt \
 	    FLOWCHECK_DRC="$(addprefix $(REV4_FLOW_OUT)/work/reports/asap7/$(TOP)/base/,5_route_drc.rpt 5_4_closure_drc.rpt)" \

@@ -158,5 +158,5 @@ picture:
 PLACECHECK_DEF ?= $(FLOW_OUT)/place/$(TOP).def
 
 placecheck:
-	env PLACECHECK_DEF=$(PLACECHECK_DEF) FLOW_HOME=$(FLOW_HOME) \
+	env PLACECHECK_DEF=$(PLACECHECK_DEF) FLOW_HOME=$(FLOW_HOME) $(PLACECHECK_ENV) \
 	    openroad -no_init -exit checks/placecheck.tcl
