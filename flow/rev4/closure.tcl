@@ -66,9 +66,6 @@ foreach bterm [$block getBTerms] {
         lappend bare_outputs [$bterm getName]
     }
 }
-if {[llength $bare_outputs]} {
-    utl::warn FLW 971 "outputs without a buffer are left to the routed-design check: $bare_outputs"
-}
 
 # ------------------------------------------------------------------------------
 # Buffers
@@ -96,22 +93,21 @@ foreach bterm $bare_inputs {
                     -location [list $x $y] -buffer_name port_buffer -net_name port_net]
     lappend new_cells [get_full_name $buffer]
 }
+
+# An output whose buffer setup repair took out gets one at its pin again.
+foreach name $bare_outputs {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+                    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    lappend new_cells [get_full_name $buffer]
+}
 if {[llength $new_cells]} {
     set_dont_touch [get_cells $new_cells]
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Hold buffers that routing left spare
@@ -119,11 +115,12 @@ check_placement -verbose
 
 # The lane inputs carry hold buffers sized on the placement's estimate, and
 # routed they can hold far more than the aim while setup misses at SS. A hold
-# buffer that drives one pin, on an input port path that misses setup, is
-# taken out while the hold slack at FF of the register behind it stays
+# buffer on an input port path that misses setup is taken out while the
+# hold slack at FF of the registers behind it stays
 # CLOSURE_HOLD_KEEP (ps) above the repair's own margin, each removal counted
 # at its own delay, and until the setup miss is covered with
-# CLOSURE_SETUP_KEEP (ps) to spare.
+# CLOSURE_SETUP_KEEP (ps) to spare. The hold slack is the worst of every
+# register behind the buffer.
 proc pin_delay {name edge_kind} {
     set delay 0.0
     foreach edge {rise fall} {
@@ -137,11 +134,6 @@ set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match hold* $name]} continue
-    set loads 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-    }
-    if {$loads != 1} continue
     set setup_paths [find_timing_paths -through [get_pins $name/Y] -path_delay max -corner WC -slack_max 0]
     if {![llength $setup_paths]} continue
     set setup_path [lindex $setup_paths 0]
@@ -172,10 +164,108 @@ foreach candidate [lsort -real -index 2 $candidates] {
     dict set need $setup_end [expr {[dict get $need $setup_end] - $delay_max}]
     dict set room $hold_end [expr {[dict get $room $hold_end] - $delay_min}]
 }
+
+# Where no buffer could go, a larger hold buffer on the path is set to the
+# smallest one of its threshold voltage, if the hold slack keeps room for the
+# whole of its delay.
+set resized {}
+foreach candidate [lsort -real -index 2 $candidates] {
+    lassign $candidate name setup_end setup hold_end hold delay_max delay_min
+    if {$name in $removed || [dict get $need $setup_end] <= 0 || $delay_min > [dict get $room $hold_end]} continue
+    set inst [$block findInst $name]
+    if {![regexp {^BUFx([3-9]|\d\d)\w*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+    lappend resized $name
+    dict set need $setup_end [expr {[dict get $need $setup_end] - $delay_max / 4}]
+    dict set room $hold_end [expr {[dict get $room $hold_end] - $delay_min / 2}]
+}
 if {[llength $removed]} {
     remove_buffers {*}$removed
 }
+utl::info FLW 976 "[llength $resized] hold buffers set to BUFx2"
+
+# An input path that still misses setup takes a faster threshold voltage on
+# its register and the gate in front of it, one step at a time, each kept only
+# if the register's hold slack at FF stays above the margin. The cells keep
+# their footprint, so no wire changes.
+proc slack_at {end delay corner} {
+    set paths [find_timing_paths -to $end -path_delay $delay -corner $corner]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
+
+set swapped {}
+foreach path [find_timing_paths -path_delay max -corner WC -slack_max $::env(CLOSURE_SETUP_KEEP) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    set end  [get_property $path endpoint]
+    set pin  [sta::sta_to_db_pin $end]
+    set flop [$pin getInst]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    foreach inst [list $flop $gate] {
+        if {[regexp {^(hold|input|port_buffer)} [$inst getName]]} continue
+        foreach {from to} {R L L SL} {
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_$from $master]} continue
+            set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$to]]
+            if {$faster eq "NULL"} break
+            set setup_before [slack_at $end max WC]
+            $inst swapMaster $faster
+            if {[slack_at $end min BC] < $::env(HOLD_SLACK_MARGIN) + $::env(CLOSURE_HOLD_KEEP)
+                || [slack_at $end max WC] <= $setup_before} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            lappend swapped [$inst getName]
+            if {[slack_at $end max WC] >= $::env(CLOSURE_SETUP_KEEP)} break
+        }
+        if {[slack_at $end max WC] >= $::env(CLOSURE_SETUP_KEEP)} break
+    }
+}
+utl::info FLW 977 "[llength $swapped] threshold voltage swaps on input paths short of setup"
 utl::info FLW 973 "[llength $removed] of [llength $candidates] hold buffers on input paths that missed setup taken out"
+
+# ------------------------------------------------------------------------------
+# Hold misses left by routing
+# ------------------------------------------------------------------------------
+
+# A register that routing left short of hold at FF by less than a delay cell
+# gets one in front of its data pin, where setup at SS has room for the
+# cell's own delay there with CLOSURE_SETUP_KEEP (ps) to spare.
+set delay_cells {}
+foreach path [find_timing_paths -path_delay min -corner BC -slack_max $::env(HOLD_SLACK_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set setup_paths [find_timing_paths -to $end -path_delay max -corner WC]
+    if {![llength $setup_paths]} continue
+    if {[get_property [lindex $setup_paths 0] slack] < $::env(CLOSURE_DELAY_COST) + $::env(CLOSURE_SETUP_KEEP)} continue
+    set pin  [sta::sta_to_db_pin $end]
+    set box  [[$pin getInst] getBBox]
+    set cell [insert_buffer -buffer_cell $::env(CLOSURE_DELAY_CELL) -load_pins [list $end] \
+                  -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                  -buffer_name hold_closure -net_name hold_closure_net]
+    lappend delay_cells [get_full_name $cell]
+}
+lappend new_cells {*}$delay_cells
+utl::info FLW 975 "[llength $delay_cells] delay cells put before registers short of hold"
+
+# ------------------------------------------------------------------------------
+# Legalization of the new cells
+# ------------------------------------------------------------------------------
+
+set moving [concat [lmap name $new_cells {[$block findInst $name] getName}] $resized]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moving} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Routing of the new cells' nets
@@ -188,7 +278,7 @@ foreach name $merged {
         dict set touched $name $net
     }
 }
-foreach name $new_cells {
+foreach name [concat $new_cells $resized] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -219,12 +309,25 @@ extract
 set after [figures]
 
 set channel [open $::env(FLOW_OUT)/reports/closure.rpt w]
-puts $channel [format "%-28s %s" "ports buffered" [llength $new_cells]]
-foreach bterm $bare_inputs name $new_cells {
+set port_names [concat [lmap bterm $bare_inputs {$bterm getName}] $bare_outputs]
+puts $channel [format "%-28s %s" "ports buffered" [llength $port_names]]
+foreach port $port_names name [lrange $new_cells 0 [expr {[llength $port_names] - 1}]] {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    puts $channel [format "  %-26s %s %s at %.3f %.3f" [$bterm getName] $name [[$inst getMaster] getName] \
+    puts $channel [format "  %-26s %s %s at %.3f %.3f" $port $name [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $channel [format "%-28s %d" "delay cells added" [llength $delay_cells]]
+foreach name $delay_cells {
+    puts $channel "  $name"
+}
+puts $channel [format "%-28s %d" "hold buffers set to BUFx2" [llength $resized]]
+foreach name $resized {
+    puts $channel "  $name"
+}
+puts $channel [format "%-28s %d" "threshold voltage swaps" [llength $swapped]]
+foreach name $swapped {
+    puts $channel "  $name"
 }
 puts $channel [format "%-28s %d" "hold buffers removed" [llength $removed]]
 foreach name $removed {
@@ -236,7 +339,7 @@ foreach label {"setup WNS WC (ps)" "hold WNS BC (ps)" "hold WNS WC (ps)"} value_
     puts $channel [format "%-28s %10.1f %10.1f" $label $value_before $value_after]
 }
 close $channel
-utl::info FLW 974 "[llength $new_cells] port buffers added, [llength $removed] hold buffers removed, [dict size $touched] nets routed again"
+utl::info FLW 974 "[llength $port_names] port buffers and [llength $delay_cells] delay cells added, [llength $removed] hold buffers removed, [dict size $touched] nets routed again"
 
 save_stage closure
 orfs_write_db $::env(RESULTS_DIR)/5_4_closure.odb

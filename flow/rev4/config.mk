@@ -77,7 +77,8 @@ export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/routing_layers.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(REV4_SCRIPTS)/pins.tcl
+export REV4_PIN_DEF                  = $(PROJECT_DIR)/build/rev3/final/tempest_fbuf.def
 export POST_GLOBAL_PLACE_TCL         = $(REV4_SCRIPTS)/place_scan.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_post.tcl
 
@@ -114,7 +115,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
                                 -root_buf BUFx24_ASAP7_75t_L \
                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export CTS_LANE_GATE          = ICGx3_ASAP7_75t_L
-export CTS_BANK_TAP           = BUFx16f_ASAP7_75t_L
+export CTS_BANK_TAP           = BUFx24_ASAP7_75t_L
 
 # Revision 4's clock gates, set to LVT in the layout as the lane gates are, so
 # that they scale between corners as the tree's buffers do. Each macro port's
@@ -132,12 +133,13 @@ export CTS_LEAF_BUFFER        = BUFx12f_ASAP7_75t_L
 
 # The register files' port gates hang on the ungated tree at the buffer within
 # PORT_TAP_RADIUS (um) that brings their clock pin PORT_CLOCK_ADVANCE (ps, slow
-# corner) ahead of the ungated flops. The descriptor queue's read path to the
+# corner) ahead of the ungated flops, of PORT_TAP_TRIALS tried. The descriptor queue's read path to the
 # splitter is the block's longest, and revision 1's tree clocked the queue
 # about 50 ps ahead of the mean by chance; the advance gives that path the
 # same time on purpose.
 export PORT_CLOCK_ADVANCE     = 40
-export PORT_TAP_RADIUS        = 60
+export PORT_TAP_RADIUS        = 120
+export PORT_TAP_TRIALS        = 5
 
 # Banks are clocked this far ahead of their lane's flops (ps, slow corner), for
 # their 50 ps hold with 10 ps of uncertainty and the repair's 5 ps margin.
@@ -174,8 +176,13 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Hold buffers on input paths that miss setup are taken out while the hold
 # slack at FF keeps CLOSURE_HOLD_KEEP (ps) above HOLD_SLACK_MARGIN, until setup
 # at SS has CLOSURE_SETUP_KEEP (ps).
-export CLOSURE_HOLD_KEEP      = 2
+export CLOSURE_HOLD_KEEP      = 5
 export CLOSURE_SETUP_KEEP     = 5
+
+# A register short of hold after routing gets this delay cell in front, where
+# setup has room for CLOSURE_DELAY_COST (ps, slow corner) more.
+export CLOSURE_DELAY_CELL     = BUFx2_ASAP7_75t_L
+export CLOSURE_DELAY_COST     = 25
 
 # ------------------------------------------------------------------------------
 # Finishing

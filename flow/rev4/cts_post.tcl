@@ -237,43 +237,43 @@ proc ungated_tree {root} {
     list $buffers $sinks
 }
 
-# Among the tree's buffers within the radius (um) of the gate, the one whose
-# output arrives nearest the aim; with none that near, the nearest buffer.
-proc port_tap {buffers aim x y radius} {
-    set radius [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set best ""
-    set best_gap 1e9
-    set near ""
-    set near_distance 1e18
+# The tree's buffers within the radius (um) of the gate, nearest first when
+# the aim is empty, else by how near their output's arrival plus the gate's
+# chain comes to the aim.
+proc port_taps {buffers aim chain x y radius} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ranked {}
     foreach buffer $buffers {
         lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $near_distance} {
-            set near_distance $distance
-            set near $buffer
-        }
-        if {$distance > $radius} continue
-        set gap [expr {abs([arrival [get_pins [$buffer getName]/Y]] - $aim)}]
-        if {$gap < $best_gap} {
-            set best_gap $gap
-            set best $buffer
+        set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
+        if {$aim eq ""} {
+            lappend ranked [list $buffer $distance]
+        } elseif {$distance <= $radius} {
+            lappend ranked [list $buffer [expr {abs([arrival [get_pins [$buffer getName]/Y]] + $chain - $aim)}]]
         }
     }
-    expr {$best ne "" ? $best : $near}
+    lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}
 }
 
 lassign [ungated_tree $clock_root] port_buffers port_sinks
-set sum 0.0
-foreach sink $port_sinks {
-    set sum [expr {$sum + [arrival [get_pins $sink]]}]
-}
-set port_aim [expr {$sum / max(1, [llength $port_sinks]) - $::env(PORT_CLOCK_ADVANCE)}]
+set port_aim [expr {[mean_of $port_sinks] - $::env(PORT_CLOCK_ADVANCE)}]
 utl::info FLW 958 [format "ungated flops arrive at %.1f ps on average, %d tree buffers" \
     [expr {$port_aim + $::env(PORT_CLOCK_ADVANCE)}] [llength $port_buffers]]
 
-# First each gate stands beside its port's clock pin and hangs on the nearest
-# buffer, so that its own delay can be measured; then it hangs on the buffer
-# near it that brings the pin to the aim.
+# Each gate stands beside its port's clock pin and first hangs on the nearest
+# buffer, so that its own chain (gate and wires) can be measured. Then the
+# buffers near it whose arrival and that chain come closest to the aim are
+# tried in turn, each with the parasitics estimated again, and the gate keeps
+# the one that brought its pin nearest the aim.
+proc connect_clock {inst buffer} {
+    set input [$inst findITerm CLK]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[$buffer findITerm Y] getNet]
+}
+
+set trials {}
 dict for {gate info} $::port_clocks {
     lassign $info macro pin
     set inst [$block findInst $gate]
@@ -281,19 +281,41 @@ dict for {gate info} $::port_clocks {
     $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth] - $dbu}] [$box yCenter]
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
-    set buffer [port_tap $port_buffers 0 $x $y 0]
-    [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    connect_clock $inst [lindex [port_taps $port_buffers "" 0 $x $y 0] 0]
 }
 estimate_parasitics -placement
 dict for {gate info} $::port_clocks {
     lassign $info macro pin
-    set inst  [$block findInst $gate]
-    set input [$inst findITerm CLK]
+    set inst [$block findInst $gate]
     set chain [expr {[arrival [get_pins $macro/$pin]] - [arrival [get_pins $gate/CLK]]}]
     lassign [$inst getLocation] x y
-    set buffer [port_tap $port_buffers [expr {$port_aim - $chain}] $x $y $::env(PORT_TAP_RADIUS)]
-    $input disconnect
-    $input connect [[$buffer findITerm Y] getNet]
+    set order [lrange [port_taps $port_buffers $port_aim $chain $x $y $::env(PORT_TAP_RADIUS)] 0 \
+                   [expr {$::env(PORT_TAP_TRIALS) - 1}]]
+    dict set trials $gate [list $order "" 1e9]
+}
+for {set round 0} {$round < $::env(PORT_TAP_TRIALS)} {incr round} {
+    dict for {gate trial} $trials {
+        lassign $trial order
+        if {$round < [llength $order]} {
+            connect_clock [$block findInst $gate] [lindex $order $round]
+        }
+    }
+    estimate_parasitics -placement
+    dict for {gate trial} $trials {
+        lassign $trial order best best_gap
+        lassign [dict get $::port_clocks $gate] macro pin
+        if {$round >= [llength $order]} continue
+        set gap [expr {abs([arrival [get_pins $macro/$pin]] - $port_aim)}]
+        if {$gap < $best_gap} {
+            dict set trials $gate [list $order [lindex $order $round] $gap]
+        }
+    }
+}
+dict for {gate trial} $trials {
+    lassign $trial order best
+    if {$best ne ""} {
+        connect_clock [$block findInst $gate] $best
+    }
 }
 estimate_parasitics -placement
 dict for {gate info} $::port_clocks {
