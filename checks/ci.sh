@@ -37,6 +37,8 @@ step() {
 step function signoff run "$config" --only lock,design,bench,coverage,mutants
 step rev3-function bash -c "make rev3-src && signoff run signoff/tempest_fbuf_rev3.toml --only lock,design,bench"
 step rev3-lanes make rev3-lanes
+step rev4-function bash -c "make rev4-src && signoff run signoff/tempest_fbuf_rev4.toml --only lock,design,bench,coverage,mutants"
+step rev4-xcheck make sim-xcheck SIM_DESIGN=build/rev4/design.json SIM_DIR=build/rev4/tb
 
 # ------------------------------------------------------------------------------
 # Implementation at full size
@@ -60,6 +62,14 @@ step eco make eco
 step rev3 make rev3
 step rev3-equiv make rev3-equiv
 step rev3-outputs make rev3-outputs
+
+# ------------------------------------------------------------------------------
+# Revision 4, laid out afresh
+# ------------------------------------------------------------------------------
+
+step rev4 make rev4
+step rev4-equiv make rev4-equiv
+step rev4-scanshift make scanshift SCANSHIFT_NETLIST=build/rev4/flow/final/tempest_fbuf.v SCANSHIFT_DIR=build/checks/scan_rev4
 
 echo
 if [ "$failed" -ne 0 ]; then

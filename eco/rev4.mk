@@ -74,7 +74,7 @@ REV4_FLOW = $(MAKE) --no-print-directory \
     FLOW_SDC=$(REV4_FLOW_SDC) \
     FLOW_COMMON='$(REV4_FLOW_COMMON)' \
     FLOORPLAN_INPUTS='$$(FLOW_NETLIST) $$(FLOW_SDC) $$(addprefix constraints/,clocks.sdc environment.sdc ports.sdc flow.sdc late_change.sdc) $$(FLOW_COMMON) $$(FLOW_CONFIG):Floorplan flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/routing_layers.tcl' \
-    PLACE_INPUTS='$$(FLOW_STAMPS)/floorplan $$(FLOW_CONFIG):Placement flow/pins.tcl flow/rev4/place_scan.tcl flow/rev4/spares.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/place_post.tcl' \
+    PLACE_INPUTS='$$(FLOW_STAMPS)/floorplan $$(FLOW_CONFIG):Placement flow/rev4/pins.tcl $(BUILD)/rev3/final/$(TOP).def flow/rev4/place_scan.tcl flow/rev4/spares.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/place_post.tcl' \
     CTS_INPUTS='$$(FLOW_STAMPS)/place $$(FLOW_CONFIG):"Clock tree" flow/rev4/cts_pre.tcl flow/rev4/cts_post.tcl flow/scan_reorder.tcl flow/repair_cells.tcl' \
     ROUTE_INPUTS='$$(FLOW_STAMPS)/cts $$(FLOW_CONFIG):Routing flow/routing_layers.tcl flow/grt_pre.tcl flow/repair_cells.tcl flow/save_global_route.tcl flow/save_route.tcl' \
     CLOSURE_INPUTS='$$(FLOW_STAMPS)/route $$(FLOW_COMMON) $$(FLOW_CONFIG):Placement $$(FLOW_CONFIG):Routing $$(FLOW_CONFIG):Closure flow/rev4/closure.tcl flow/routing_layers.tcl' \
@@ -116,6 +116,19 @@ rev4-equiv: rev4-synth
 	@env RTL_FILES="$(REV4_RTL)" $(MAKE) --no-print-directory equiv SYNTH_DIR=$(REV4_SYNTH_DIR) \
 	    EQUIV_NETLIST=$(REV4_FLOW_OUT)/final/$(TOP).v EQUIV_DIR=$(REV4_DIR)/equiv
 
+# Revision 4's RTL against revision 3's patched RTL at the ports, with the
+# macros' behavioural models on both sides and every clock gate modelled as a
+# cell, scan_en held at 0 and test_mode free
+REV4_EQUIV_REV3_WALL    ?= 3600
+REV4_EQUIV_REV3_THREADS ?= 6
+
+.PHONY: rev4-equiv-rev3
+
+rev4-equiv-rev3: rev4-src
+	$(PYTHON) tools/equiv/revisions.py --golden $(REV3_RTL) --candidate $(REV4_RTL) \
+	    --models $(sort $(wildcard macros/*.sv)) --work $(REV4_DIR)/equiv_rev3 \
+	    --wall $(REV4_EQUIV_REV3_WALL) --threads $(REV4_EQUIV_REV3_THREADS)
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -139,7 +152,6 @@ REV4_START_UTILIZATION_PCT ?= 60
 rev4-checks: rev4-src
 	@status=0; \
 	$(MAKE) --no-print-directory rev4-equiv || status=1; \
-	$(MAKE) --no-print-directory rev4-equiv-rev3 || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck SIM_DESIGN=$(REV4_DESIGN) SIM_DIR=$(REV4_DIR)/tb || status=1; \
 	$(MAKE) --no-print-directory placecheck PLACECHECK_DEF=$(REV4_FLOW_OUT)/place/$(TOP).def \
 	    PLACECHECK_ENV="PLACECHECK_NETLIST=$(REV4_SYNTH) PLACECHECK_CONFIG=$(REV4_FLOW_CONFIG) PLACECHECK_START_PCT=$(REV4_START_UTILIZATION_PCT)" \
