@@ -172,3 +172,15 @@ rev4-checks: rev4-src
 	    TARGETS_SPEF_SS=$(BUILD)/signoff/$(TOP)_rev4/parasitics/SS.spef \
 	    TARGETS_SPEF_FF=$(BUILD)/signoff/$(TOP)_rev4/parasitics/FF.spef || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# README picture
+# ------------------------------------------------------------------------------
+
+.PHONY: rev4-readme-picture
+
+# The README's picture of revision 4's routed layout, from its final DEF
+rev4-readme-picture:
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(REV4_FLOW_OUT)/final/$(TOP).def \
+	    PICTURE_PNG=doc/images/layout_rev4.png PICTURE_RESOLUTION=0.6 \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
