@@ -10,8 +10,9 @@ import re
 import sys
 
 KINDS = [
+    ("spare", r"^spare_"),
     ("hold", r"^hold"),
-    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_clock|axil_clk_delay|lane_root|clone_\d+_lane_root)"),
+    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_clock|leaf_delay|axil_clk_delay|lane_root|clone_\d+_lane_root)"),
     ("port", r"^(input|output|port_buffer)\d*"),
     ("scan enable", r"^scan_en"),
     ("tie", r"^tie"),
