@@ -309,6 +309,7 @@ Command              Database read                                    Views run 
 ``make views``       ``build/flow/final`` (``VIEWS_BASE``)            about 70 s
 ``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         about 70 s
 ``make views-rev3``  ``build/rev3/final`` (``VIEWS_REV3_BASE``)       about 70 s
+``make views-rev4``  ``build/rev4/flow/final``                        about 70 s
 ``make views-diff``  the views of revisions 2 and 3                   about 5 s
 ===================  ===============================================  ==============
 
@@ -384,3 +385,56 @@ the same run, written from the layout of ECO run E4. Its views check passed
 (991 registered outputs, the two response bits among them), and so did
 ``make views-diff``. The views of revisions 1 and 2 in run V3 passed their
 checks too, and their ``fr_ready`` arcs equal those of section 7.1.
+
+7.6 Revision 4
+--------------
+
+Revision 4 is the power respin of Tempest-FBUF Specification, section
+Revision 4: revision 3's function with clock gates on the banks, the register
+file ports and the list entries, laid out afresh on revision 3's outline with
+revision 3's pins. For the tile it changes the items below. The figures come
+from views run V4, written by ``make views-rev4`` from the layout of run N8
+(commit 59bb4b0) and compared by ``flow/views_diff.py`` with revision 3's
+views written in the same run from release 1.2's layout. The final DEF of
+release 2.0's own run (SO12) has the same checksum as run N8's.
+
+- The function, the cycle timing at every port and the register map are
+  revision 3's. Revision 3's bench passes on it unchanged with the same
+  throughput and latencies.
+- The LEF abstract has the same 1,893 signal pins and two supply pins, shape
+  for shape, on the same edges and layers and in the same order. Only the
+  obstructions differ (151,031 rectangles against 151,145). The outline, the
+  M9 supply straps and their pitch are those of revision 3.
+- The two timing models have the same pins and the same arcs, with new
+  values. The tile must time revision 4 with its own models. The largest
+  moves are on the AXI4-Lite port, whose register tree and slave were laid
+  out anew: its clock-to-output arcs are up to 172 ps shorter at SS, and the
+  models' ``axil_clk`` minimum period fell from 1,085.5 to 862.1 ps at SS.
+  The core clock's ports move by a few tens of ps, as listed below (late
+  rising arcs at no clock slew and 5.76 fF).
+
+  =====================================  ===================  ===============
+  Arc, ps                                SS, rev. 3 / 4       FF, rev. 3 / 4
+  =====================================  ===================  ===============
+  ``clk`` to ``fr_ready``                521.7 / 527.7        291.6 / 299.1
+  ``clk`` to ``lane_rdata[0]``           443.2 / 467.5        268.8 / 283.4
+  ``clk`` to ``m_axi_arvalid``           510.8 / 507.4        293.4 / 286.3
+  ``axil_clk`` to ``s_axil_rdata[8]``    693.3 / 521.2        355.6 / 266.0
+  ``axil_clk`` to ``s_axil_bvalid``      568.5 / 544.3        286.4 / 274.2
+  ``axil_clk`` insertion, late rise      345.1 / 359.0        187.2 / 190.9
+  =====================================  ===================  ===============
+
+- The functional and shift SDC files are revision 3's but for the port
+  budgets' reference pins.
+- Workload power falls from 360.6 mW to about 227 mW, 134 mW of it the
+  specification's fixed macro allowance (227.7 mW in run SO12). The static IR
+  drop falls with it, from 2.75% to 1.67% of the supply (SO12). The tile's
+  grid budget for the block can shrink by the same share.
+- The block holds 31 groups of spare cells for metal-only changes (279
+  cells: a flip-flop, two NAND2, two NOR2, an AOI22, an inverter and a BUFx2
+  with a tie cell each, names ``spare_*``), at a pitch of 30 x 26 um over the
+  standard-cell area. Their inputs are tied low and their outputs are open, so
+  they change no port. The spare flip-flops are plain flip-flops outside the
+  scan chains, so the chain lengths and order of section 6 hold.
+- The scan chains keep their ports and lengths (section 6) and shift through
+  every gate, since shift holds ``scan_en`` and ``test_mode`` at 1.

@@ -1050,9 +1050,9 @@ earlier than its loads' edge by the gate's delay and the wire below it, about
   flip-flops. In revision 3 the bank enables had at least 115 ps of setup
   slack at the bank at SS (run SO10), which leaves about 75 ps at the gate.
 - A register file gate stands beside its port's clock pin and hangs on the
-  ungated tree at the buffer from which the pin is reached at the mean
-  arrival of the ungated flip-flops, as revision 3's ports were reached as
-  sinks of the tree. Left on the tree as a sink, the gate came a gate and a
+  ungated tree at the buffer from which the pin is reached 40 ps before the
+  mean arrival of the ungated flip-flops, which gives the read path the time
+  that revision 1's tree gave it by chance. Left on the tree as a sink, the gate came a gate and a
   buffer late (75 ps), and the read path from the descriptor queue to the
   splitter missed by 85 ps. The queue's read enable had 54 ps of slack at
   the register file in revision 3, the least of the four enables.
@@ -1097,8 +1097,11 @@ spare cells and the late change's stricter hold and slew repair.
 17.6 Spare cells
 ----------------
 
-Spare cells are placed for metal-only changes, in groups on a grid over the
-standard-cell area, where the grid point lies at least 6 um from every macro.
+Spare cells are placed for metal-only changes, in groups on a grid of 30 x
+26 um over the standard-cell area, where the grid point lies at least 6 um
+from every macro. The grid gives 31 groups, 279 cells of 24.0 um2 in all
+(0.77 um2 a group), 9 in the north band and 22 in the south band, since
+the banks and their channels take the middle.
 A group holds one flip-flop (DFFHQNx1), two NAND2, two NOR2, one AOI22, one
 inverter and one BUFx2, all RVT, and a tie-low cell whose output holds every
 input of the group. Outputs are left open. The flip-flop is a plain one,
@@ -1114,3 +1117,67 @@ equivalence checks find no partner for a spare flip-flop, whose output
 nothing reads, and timing sees its data pin fed by a constant. The spare
 cells count in the cell census, the cell area and the power. The project's
 scan check leaves the spare flip-flops out of the chains by name.
+
+17.7 Results
+------------
+
+The figures below come from run SO12, the sign-off run of release 2.0 inside
+one ``make signoff`` of a clean checkout of commit faef63f, unless a row names
+another run. Its layout is run N8's, byte for byte. The sign-off command's
+power by group is given below for revision 3 (run SO10) and revision 4, with
+the saving of each change against the plan of section 17.5. The groups are
+summed from each run's instance table by ``checks/power_groups.py``.
+
+=================================  ========  ========  ========  ========
+Group                              SO10      SO12      Saving    Planned
+=================================  ========  ========  ========  ========
+Macro allowance                    134.0     134.0     -         -
+Banks and their gates              125.8     35.5      90.3      90
+Queue register files and gates     15.4      0.9       14.5      14
+Tag register files and gates       15.4      5.4       10.0      10
+List entries and their gates       14.6      0.1       14.5      15
+Clock tree buffers                 18.3      13.1      5.2       4
+Other flip-flops                   20.7      21.0      -0.3      -
+Other buffers and inverters        14.9      16.3      -1.4      -
+Spare cells and other logic        1.4       1.3       0.1       -
+All, mW                            360.6     227.7     132.9     133
+=================================  ========  ========  ========  ========
+
+Revision 4 draws 227.7 mW, 36.9% below revision 3 and 60.3 mW under the
+limit. The other buffers grew with the timing repair of the new layout,
+whose tree is deeper (Runs N1 to N8, section 1).
+
+The enables and the paths of section 17.3 have the setup slack at SS below,
+read in a timing session on the sign-off parasitics of N8's layout (run T2),
+with the specification's constraints.
+
+=====================================================  ==========
+Path at SS                                              Slack
+=====================================================  ==========
+Descriptor queue read enable to its gate               +59.1 ps
+Descriptor queue read to the splitter                  +29.6 ps
+Tag table read enables to their gates                  +209.9 ps
+Bank enables to their gates                            +74.7 ps
+List entry enables to their gates                      +177.6 ps
+=====================================================  ==========
+
+Revision 1's weaknesses measured on revision 4 are listed below.
+
+- The lane inputs remain the narrowest window: the closure stage took out one
+  hold buffer, put 12 delay cells before registers short of hold and gave 15
+  input paths a faster register or gate, and their setup slack at SS is the
+  block's worst in sign-off.
+- The bank clock advance reached at SS is 92.8, 49.9, 50.3, 89.5, 72.0, 49.4,
+  54.9 and 32.7 ps for lanes 0 to 7 (16.5 to 47.2 ps at FF), against the aim
+  of 50 ps, with no bank hold buffer. Lane 7 falls short of the aim, and
+  lanes 0, 3 and 4 go over it.
+- The mean clock arrival at the core clock's registers at SS is 346.2 ps in
+  sign-off (SO12), against 324.4 ps in revision 3 (SO10). The list entry
+  gates, as sinks of the lane trees, set the deepest branch. The port
+  registers stay within 24.0 ps of each other (25.3 ps in revision 3).
+- The layout added 42,213 cells to the 68,564 of synthesis and removed 3,750
+  (``flow/census.py``): 6,191 hold buffers and delay cells, 30,580 timing
+  repair buffers and resized copies, 1,026 clock tree cells, 1,487 port
+  buffers, 2,341 scan enable buffers, 340 tie cells and 248 spare cells
+  besides their 31 ties. Revision 1 added 32,947, of them 4,327 hold and
+  23,312 timing repair cells.
