@@ -35,6 +35,7 @@ step() {
 # ------------------------------------------------------------------------------
 
 step function signoff run "$config" --only lock,design,bench,coverage,mutants
+step rev2-function signoff run signoff/tempest_fbuf_eco.toml --only lock,design,bench
 step rev3-function bash -c "make rev3-src && signoff run signoff/tempest_fbuf_rev3.toml --only lock,design,bench"
 step rev3-lanes make rev3-lanes
 step rev4-function bash -c "make rev4-src && signoff run signoff/tempest_fbuf_rev4.toml --only lock,design,bench,coverage,mutants"
