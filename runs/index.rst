@@ -50,6 +50,11 @@ E4     892dc0c     ECO (SO8 layout)    108,196     +3.5      0            +3.9  
 SO9    892dc0c     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so8.rst
 E5     892dc0c     ECO (E4 layout)     108,211     +3.5      0            +3.9      -         0      14,524   signoff-so8.rst
 SO10   892dc0c     sign-off (rev. 3)   108,211     +3.5      0            +3.8      -         0      14,524   signoff-so8.rst
+N3     d2b9667*    final report        108,190     -11.6     -96          +1.2      -         0      14,505   layout-n1.rst
+N5     92b4e89     final report        108,190     -1.4      -            +1.2      -         0      14,504   layout-n1.rst
+SO11   92b4e89     sign-off (N5)       108,190     -0.3      -0.4         -1.2      -         0      14,504   layout-n1.rst
+N8     59bb4b0     final report        106,991     +0.1      0            +1.7      -         0      14,436   layout-n1.rst
+SO12   faef63f     sign-off (rev. 4)   106,991     +4.9      0            +2.0      -         0      14,436   signoff-so12.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -93,6 +98,12 @@ of revision 2, with E3's figures, and E5 its functional ECO of revision 3 on
 E4's layout. The hold figure of E4 and E5 is the ECO's own at FF in shift
 mode, timed with the 10 ps of uncertainty of revision 2.
 
+N3 to N8 are layouts of revision 4, with the flow's own timing, and SO11 the
+sign-off command's run on N5. Runs N1 to N8 are described in their record,
+with the ones not listed here. SO12 is the sign-off run of release 2.0,
+inside one ``make signoff`` of a clean checkout of commit faef63f; its layout
+is N8's, byte for byte.
+
 2. Other runs
 =============
 
@@ -103,4 +114,7 @@ Run    Commit      What ran                                            Verdict  
 =====  ==========  ==================================================  =======  ==================
 L1     736a3cd     revision 3's register slave at 1, 4, 8 and 9 lanes  pass     bench-l1.rst
 T1     892dc0c     paths of SO9, SO10 and views V3 read, none built    -        trace-t1.rst
+T2     59bb4b0     clock gate enables and queue read path of N8, SS    -        signoff-so12.rst
+V4     59bb4b0     views of revisions 3 and 4, compared                pass     signoff-so12.rst
+B4     faef63f     release bar of revision 4 on SO12's build           pass     signoff-so12.rst
 =====  ==========  ==================================================  =======  ==================

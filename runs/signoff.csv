@@ -49,3 +49,19 @@ tempest_fbuf_rev3,setup_slack_ns,0.003503
 tempest_fbuf_rev3,synth_cells,78194
 tempest_fbuf_rev3,timed_endpoints,87910
 tempest_fbuf_rev3,wire_length_um,1.03378e+06
+tempest_fbuf_rev4,bench_fill_latency_cycles,5
+tempest_fbuf_rev4,bench_lane_edges_per_kcycle,887
+tempest_fbuf_rev4,bench_read_latency_cycles,4
+tempest_fbuf_rev4,cell_area_um2,14436.4
+tempest_fbuf_rev4,core_area_um2,93259.7
+tempest_fbuf_rev4,die_area_um2,95939.7
+tempest_fbuf_rev4,excepted_endpoints,8
+tempest_fbuf_rev4,exceptions,7
+tempest_fbuf_rev4,hold_slack_ns,0.001958
+tempest_fbuf_rev4,max_delays_ns,2.127
+tempest_fbuf_rev4,period_ns,0.709
+tempest_fbuf_rev4,power_mw,227.737
+tempest_fbuf_rev4,setup_slack_ns,0.004941
+tempest_fbuf_rev4,synth_cells,68528
+tempest_fbuf_rev4,timed_endpoints,88502
+tempest_fbuf_rev4,wire_length_um,949952
