@@ -1052,10 +1052,12 @@ earlier than its loads' edge by the gate's delay and the wire below it, about
 - A register file gate stands beside its port's clock pin and hangs on the
   ungated tree at the buffer from which the pin is reached 40 ps before the
   mean arrival of the ungated flip-flops, which gives the read path the time
-  that revision 1's tree gave it by chance. Left on the tree as a sink, the gate came a gate and a
-  buffer late (75 ps), and the read path from the descriptor queue to the
-  splitter missed by 85 ps. The queue's read enable had 54 ps of slack at
-  the register file in revision 3, the least of the four enables.
+  that revision 1's tree gave it by chance. Left on the tree as a sink in
+  the first layout, the gate came a gate and a buffer late (75 ps), and the
+  read path from the descriptor queue to the splitter missed by 85 ps at the
+  clock tree stage (Runs N1 to N8, section 1). The queue's read enable had
+  54 ps of slack at the register file in revision 3, the least of the four
+  enables, and has 59.1 ps at its gate in revision 4 (section 17.7).
 - A list entry gate is a sink of its lane's tree, so it is clocked as the
   lane's flip-flops are and its entry one gate later. Its enable comes from
   registers, one wire across the die from the splitter.
