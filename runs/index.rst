@@ -55,6 +55,9 @@ N5     92b4e89     final report        108,190     -1.4      -            +1.2  
 SO11   92b4e89     sign-off (N5)       108,190     -0.3      -0.4         -1.2      -         0      14,504   layout-n1.rst
 N8     59bb4b0     final report        106,991     +0.1      0            +1.7      -         0      14,436   layout-n1.rst
 SO12   faef63f     sign-off (rev. 4)   106,991     +4.9      0            +2.0      -         0      14,436   signoff-so12.rst
+SO13   faef63f     sign-off (rev. 1)   108,195     +5.3      0            +8.3      -         0      14,523   signoff-so12.rst
+SO14   faef63f     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so12.rst
+SO15   faef63f     sign-off (rev. 3)   108,211     +3.5      0            +3.8      -         0      14,524   signoff-so12.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -102,7 +105,9 @@ N3 to N8 are layouts of revision 4, with the flow's own timing, and SO11 the
 sign-off command's run on N5. Runs N1 to N8 are described in their record,
 with the ones not listed here. SO12 is the sign-off run of release 2.0,
 inside one ``make signoff`` of a clean checkout of commit faef63f; its layout
-is N8's, byte for byte.
+is N8's, byte for byte. SO13 to SO15 are ``make signoff-1.2`` on the same
+build, without ``--record``, so that each compared its figures with release
+1.2's record; all matched.
 
 2. Other runs
 =============

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
 .. signoff-so12.rst
-.. Runs SO12, B4, V4 and T2: release 2.0, revision 4
+.. Runs SO12 to SO15, B4, V4 and T2: release 2.0
 .. ----------------------------------------------------------------------------
 
 =================================================
-Runs SO12, B4, V4 and T2: release 2.0, revision 4
+Runs SO12 to SO15, B4, V4 and T2: release 2.0
 =================================================
 
 Release 2.0 is revision 4, the power respin of Tempest-FBUF Specification,
@@ -147,7 +147,33 @@ ps among them). A run of ``make signoff-1.2`` started 2.5 minutes after B4,
 at 5 sign-off jobs, and went on beside it. The memory in use peaked at 35 GB
 of the machine's 47 GB.
 
-6. Views and timing readings
+6. Release 1.2 on the same build
+=================================
+
+``make signoff-1.2`` ran on the same build after SO12, with
+``SIGNOFF_ARGS`` empty, so that each sign-off run compared its figures with
+release 1.2's record instead of writing them, and with 5 jobs. No input of
+revisions 1 to 3 changes between commit faef63f and the release commit, so
+their layouts were kept from SO12's ``make signoff``. It took 142.5 minutes
+and ended with exit 0.
+
+=====  =======================  ========================  ==============
+Run    Configuration            Verdict                   Record
+=====  =======================  ========================  ==============
+SO13   ``tempest_fbuf``         SIGNOFF PASS, 29 passed   18 of 18 match
+SO14   ``tempest_fbuf_eco``     SIGNOFF PASS, 30 passed   19 of 19 match
+SO15   ``tempest_fbuf_rev3``    SIGNOFF PASS, 30 passed   19 of 19 match
+=====  =======================  ========================  ==============
+
+The project's checks on the three layouts passed in the same run: the
+placement check, the four-state simulation, scan shift and targets of
+revision 1; equivalence, scan shift and targets of revision 2 (late-change
+count 3); and revision 3's register slave at 1, 4, 8 and 9 lanes, its
+equivalence to the patched RTL, its output comparison with revision 2, the
+four-state simulation, scan shift and targets. Release 1.2's recorded figures
+still hold.
+
+7. Views and timing readings
 ============================
 
 Run V4 wrote revision 4's views with ``make views-rev4`` from N8's layout and
@@ -182,7 +208,7 @@ Bank enables to their gates                            +74.7 ps
 List entry enables to their gates                      +177.6 ps
 =====================================================  ==========
 
-7. What was not run or failed
+8. What was not run or failed
 =============================
 
 - The proof of revision 4's RTL against revision 3's (``make
@@ -193,5 +219,3 @@ List entry enables to their gates                      +177.6 ps
   logic: the lane clock gate's enable stuck at 1 (power only, seen at no
   port) and bit 4 of the splitter's allocated-lines term of ``lane_hold``
   stuck at 0.
-- Release 1.2's ``make signoff-1.2`` on this build is recorded in section 6
-  once it has run.
