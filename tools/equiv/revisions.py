@@ -42,7 +42,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top {top} -parameter LANES={lanes} {sources}
+read_rtl -top {top} {parameters} {sources}
 link_design
 
 set_dont_touch [get_cells *.u_icg]
@@ -110,6 +110,11 @@ def main():
     parser.add_argument("--threads", default="6")
     parser.add_argument("--memory-gb", default="24")
     parser.add_argument("--no-hints", action="store_true")
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--constant", action="append", default=None,
+                        help="NAME=VALUE held in the proof, or 'none'; default scan_en=0")
+    parser.add_argument("--clock", action="append", default=None)
     options = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -139,10 +144,13 @@ def main():
     models = [os.path.abspath(name) for name in options.models]
 
     # Golden reference
-    reference = ["gatesyn", "ref", "--top", TOP, "-G", f"LANES={options.lanes}",
+    parameters = ["-G", f"LANES={options.lanes}"] if options.top == TOP else []
+    reference = ["gatesyn", "ref", "--top", options.top] + parameters + [
                  "-o", "in/golden.v", "--findings", "in/golden.findings"]
     for name in lib_files:
         reference += ["--lib", name]
+    for name in options.blackbox:
+        reference += ["--blackbox", name]
     reference += [os.path.abspath(name) for name in options.golden] + models
     code, seconds, peak = run(reference, work, "golden.log")
     measures.append(f"golden reference   exit {code}  {seconds:8.0f} s  {peak:6.1f} GiB\n")
@@ -152,7 +160,8 @@ def main():
     # Candidate netlist
     stages = "" if options.no_hints else "-stages in/stages"
     script = SYNTH_SCRIPT.format(
-        threads=options.threads, libraries=" ".join(lib_files), top=TOP, lanes=options.lanes,
+        threads=options.threads, libraries=" ".join(lib_files), top=options.top,
+        parameters=f"-parameter LANES={options.lanes}" if options.top == TOP else "",
         sources=" ".join([os.path.abspath(name) for name in options.candidate] + models),
         stages=stages)
     open(os.path.join(work, "candidate.tcl"), "w").write(script)
@@ -165,27 +174,32 @@ def main():
     def quoted(names):
         return "[" + ", ".join(f"'{name}'" for name in names) + "]"
 
-    constants = ", ".join(f"{name}: {value}" for name, value in CONSTANTS.items())
+    if options.constant:
+        held = dict(item.split("=", 1) for item in options.constant if item != "none")
+    else:
+        held = CONSTANTS
+    constants = ", ".join(f"{name}: {value}" for name, value in held.items())
     job = [
         "input_paths:",
         "  - ['in/golden.v', 'in/golden.v.boxes']",
         "  - ['in/candidate.v', 'in/golden.v.boxes']",
-        f"verilog_design1_top: '{TOP}'",
-        f"verilog_design2_top: '{TOP}'",
+        f"verilog_design1_top: '{options.top}'",
+        f"verilog_design2_top: '{options.top}'",
         f"liberty_files: {quoted(lib_files)}",
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
         "clock_gates: as_cells",
-        f"clock: {quoted(CLOCKS)}",
+        f"clock: {quoted(options.clock or CLOCKS)}",
         "control_rule: off",
-        f"constants: {{{constants}}}",
         f"budget_wall_s: {options.wall}",
         f"budget_rss_gb: {options.memory_gb}",
         f"threads: {options.threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if constants:
+        job.append(f"constants: {{{constants}}}")
     if not options.no_hints:
         job.append("hints: ['in/stages']")
     open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
