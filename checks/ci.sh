@@ -39,6 +39,8 @@ step rev2-function signoff run signoff/tempest_fbuf_eco.toml --only lock,design,
 step rev3-function bash -c "make rev3-src && signoff run signoff/tempest_fbuf_rev3.toml --only lock,design,bench"
 step rev3-lanes make rev3-lanes
 step rev4-function bash -c "make rev4-src && signoff run signoff/tempest_fbuf_rev4.toml --only lock,design,bench,coverage,mutants"
+step rev4-equiv-rev3 make rev4-equiv-rev3
+step rev4-equiv-rev3-bad make rev4-equiv-rev3-bad
 step rev4-xcheck make sim-xcheck SIM_DESIGN=build/rev4/design.json SIM_DIR=build/rev4/tb
 
 # ------------------------------------------------------------------------------

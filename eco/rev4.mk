@@ -116,18 +116,33 @@ rev4-equiv: rev4-synth
 	@env RTL_FILES="$(REV4_RTL)" $(MAKE) --no-print-directory equiv SYNTH_DIR=$(REV4_SYNTH_DIR) \
 	    EQUIV_NETLIST=$(REV4_FLOW_OUT)/final/$(TOP).v EQUIV_DIR=$(REV4_DIR)/equiv
 
-# Revision 4's RTL against revision 3's patched RTL at the ports, with the
-# macros' behavioural models on both sides and every clock gate modelled as a
-# cell, scan_en held at 0 and test_mode free
-REV4_EQUIV_REV3_WALL    ?= 3600
-REV4_EQUIV_REV3_THREADS ?= 6
+# Revision 4's RTL against revision 3's patched RTL at the ports, unit by unit
+# from the macro wrappers to the top, with the macros' behavioural models and
+# every clock gate modelled as a cell, scan_en held at 0 and test_mode free.
+# The bad run puts one fault into each unit and passes only if every unit's
+# proof fails. The flat run proves the whole block at once.
+REV4_EQUIV_REV3_WALL    ?= 1800
+REV4_EQUIV_REV3_THREADS ?= 3
+REV4_EQUIV_REV3_JOBS    ?= 2
+REV4_EQUIV_FLAT_WALL    ?= 3600
+REV4_EQUIV_FLAT_THREADS ?= 6
+REV4_EQUIV_REV3_ARGS     = --golden $(REV3_RTL) --candidate $(REV4_RTL) \
+                           --models $(sort $(wildcard macros/*.sv)) \
+                           --wall $(REV4_EQUIV_REV3_WALL) --threads $(REV4_EQUIV_REV3_THREADS) \
+                           --jobs $(REV4_EQUIV_REV3_JOBS)
 
-.PHONY: rev4-equiv-rev3
+.PHONY: rev4-equiv-rev3 rev4-equiv-rev3-bad rev4-equiv-rev3-flat
 
 rev4-equiv-rev3: rev4-src
+	$(PYTHON) tools/equiv/split.py $(REV4_EQUIV_REV3_ARGS) --work $(REV4_DIR)/equiv_rev3
+
+rev4-equiv-rev3-bad: rev4-src
+	$(PYTHON) tools/equiv/split.py $(REV4_EQUIV_REV3_ARGS) --work $(REV4_DIR)/equiv_rev3_bad --bad
+
+rev4-equiv-rev3-flat: rev4-src
 	$(PYTHON) tools/equiv/revisions.py --golden $(REV3_RTL) --candidate $(REV4_RTL) \
-	    --models $(sort $(wildcard macros/*.sv)) --work $(REV4_DIR)/equiv_rev3 \
-	    --wall $(REV4_EQUIV_REV3_WALL) --threads $(REV4_EQUIV_REV3_THREADS)
+	    --models $(sort $(wildcard macros/*.sv)) --work $(REV4_DIR)/equiv_rev3_flat \
+	    --wall $(REV4_EQUIV_FLAT_WALL) --threads $(REV4_EQUIV_FLAT_THREADS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
