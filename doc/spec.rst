@@ -1183,3 +1183,23 @@ Revision 1's weaknesses measured on revision 4 are listed below.
   buffers, 2,341 scan enable buffers, 340 tie cells and 248 spare cells
   besides their 31 ties. Revision 1 added 32,947, of them 4,327 hold and
   23,312 timing repair cells.
+
+17.8 Equality with revision 3
+-----------------------------
+
+Revision 4's RTL is proved equal to revision 3's patched RTL at the block's
+ports, in every cycle, with ``scan_en`` at 0 and ``test_mode`` at either
+value, so that revision 4 keeps revision 3's cycle timing at every port (runs
+Q1 and Q2, Runs Q1 and Q2: revision 4's RTL against revision 3's, unit by
+unit). The proof goes module by module: the bank, tag and queue macro
+wrappers with the macros' behavioural models, then the intake, the tags and
+the lane with those wrappers as black boxes, then the top with the intake,
+the tags and the eight lanes as black boxes. Every clock gate is the kit's
+cell in the proof. Each step was proved by the equivalence checker and was
+seen to fail on a copy with a fault; that the steps together make the whole
+block equal is the argument of Tempest-FBUF tools, section 5. The whole block
+proved at once gives no answer within an hour.
+
+Scan shift, where the list entry gates pass every edge, is not compared;
+revision 4's scan shift simulation runs through every chain.
+

@@ -112,7 +112,8 @@ build, without ``--record``, so that each compared its figures with release
 2. Other runs
 =============
 
-Runs of a bench alone, and readings of an earlier build, are listed below.
+Runs of a bench or a proof alone, and readings of an earlier build, are
+listed below.
 
 =====  ==========  ==================================================  =======  ==================
 Run    Commit      What ran                                            Verdict  Record
@@ -122,4 +123,6 @@ T1     892dc0c     paths of SO9, SO10 and views V3 read, none built    -        
 T2     59bb4b0     clock gate enables and queue read path of N8, SS    -        signoff-so12.rst
 V4     59bb4b0     views of revisions 3 and 4, compared                pass     signoff-so12.rst
 B4     faef63f     release bar of revision 4 on SO12's build           pass     signoff-so12.rst
+Q1     08e3ec0     revision 4's RTL against revision 3's, by units     pass     equiv-q1.rst
+Q2     08e3ec0     the same with one fault a unit, each must fail      pass     equiv-q1.rst
 =====  ==========  ==================================================  =======  ==================

@@ -215,6 +215,9 @@ List entry enables to their gates                      +177.6 ps
   rev4-equiv-rev3``) is not part of ``make signoff``. Run by hand on the
   sources of this commit, it gave no answer within its hour, and neither did
   a copy with a fault, so it proves nothing (Tempest-FBUF tools, section 5).
+  After the release, the proof was made unit by unit on the same RTL and
+  passed, and each unit's proof failed on a copy with a fault (Runs Q1 and
+  Q2: revision 4's RTL against revision 3's, unit by unit).
 - The sign-off command's mutant draw left two survivors, both in revision 1's
   logic: the lane clock gate's enable stuck at 1 (power only, seen at no
   port) and bit 4 of the splitter's allocated-lines term of ``lane_hold``
