@@ -118,3 +118,16 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.284]
 output_ns = [0.0, 0.284]
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+# Each lane disabled while exactly 16 of its lines (and 15, 17 and 32) are
+# allocated and their fills held back, then read after its enable returns. The
+# locked bench never disables a lane at that count with fills in flight, so a
+# stuck bit of the splitter's allocated-lines hold term survived its mutants.
+[[extra_bench]]
+top      = "fbuf_lane_hold_tb"
+files    = ["tb/lane_hold_tb.sv"]
+plusargs = ["+lanes=0f", "+lanes=f0 +seed=3"]
