@@ -444,6 +444,11 @@ is open while any of the conditions below holds:
 - a read or shrink is in the lane's port registers or pipeline, or a shrink
   waits to release its lines.
 
+The RTL has no term of its own for a fill in flight. The fill's line is
+allocated from its line request until a shrink releases it, and a shrink
+releases only lines inside the visible window, which are complete, so the
+allocated-lines term holds the gate open for every fill.
+
 The conditions outside the lane (reset, enable, splitter, fill path and port
 registers) come from ungated flip-flops, so a closed gate reopens for them. The
 enable is latched in the low phase of ``clk``, so a condition held in a

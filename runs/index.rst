@@ -125,4 +125,5 @@ V4     59bb4b0     views of revisions 3 and 4, compared                pass     
 B4     faef63f     release bar of revision 4 on SO12's build           pass     signoff-so12.rst
 Q1     08e3ec0     revision 4's RTL against revision 3's, by units     pass     equiv-q1.rst
 Q2     08e3ec0     the same with one fault a unit, each must fail      pass     equiv-q1.rst
+M1     f29d232     revision 4's function checks with the extra bench   pass     bench-m1.rst
 =====  ==========  ==================================================  =======  ==================

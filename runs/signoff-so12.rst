@@ -221,4 +221,6 @@ List entry enables to their gates                      +177.6 ps
 - The sign-off command's mutant draw left two survivors, both in revision 1's
   logic: the lane clock gate's enable stuck at 1 (power only, seen at no
   port) and bit 4 of the splitter's allocated-lines term of ``lane_hold``
-  stuck at 0.
+  stuck at 0. After the release, an extra bench in revision 4's configuration
+  caught the second (Run M1: revision 4's function checks with the lane hold
+  bench).
