@@ -35,6 +35,25 @@ def strip_outputs(source, target, names):
     open(target, "w").write(text)
 
 
+def cut_inputs(path, registers):
+    """Give each named register's D pin a new input port of its own."""
+    text = open(path).read()
+    header = re.search(rf"module\s+{TOP}\s*\((.*?)\);", text, re.S)
+    ports = []
+    for index, register in enumerate(registers):
+        port = f"cut_d_{index}"
+        pattern = re.compile(rf"(\\?{re.escape(register)}\s+\((?:[^;]*?))\.D\(([^()]*)\)", re.S)
+        text, count = pattern.subn(rf"\1.D({port})", text, count=1)
+        if count != 1:
+            sys.exit(f"outputs: no register {register} with a D pin in {path}")
+        ports.append(port)
+    if ports:
+        header = re.search(rf"module\s+{TOP}\s*\((.*?)\);", text, re.S)
+        text = (text[: header.end(1)] + ", " + ", ".join(ports) + text[header.end(1): header.end()]
+                + "".join(f"\n  input {port};" for port in ports) + text[header.end():])
+    open(path, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--golden", required=True)
@@ -42,6 +61,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--except", dest="excepted", action="append", default=[],
                         help="output port left out of the comparison")
+    parser.add_argument("--cut-d", dest="cut", action="append", default=[],
+                        help="register whose next state is left out: its D pin becomes an input")
     parser.add_argument("--vts", default="RVT LVT SLVT")
     parser.add_argument("--wall", default="3600")
     options = parser.parse_args()
@@ -59,6 +80,8 @@ def main():
     lib_files = libraries(options.vts.split())
     strip_outputs(options.golden, f"{inputs}/golden.v", options.excepted)
     strip_outputs(options.candidate, f"{inputs}/candidate.v", options.excepted)
+    cut_inputs(f"{inputs}/golden.v", options.cut)
+    cut_inputs(f"{inputs}/candidate.v", options.cut)
 
     # Both netlists hold the same registers under the same names, so they are
     # paired one to one, in every mode: scan and test inputs stay free.
@@ -86,8 +109,9 @@ def main():
     verdict = {0: "PASS", 1: "FAIL not equivalent", 2: "FAIL no answer"}.get(
         result.returncode, f"FAIL exit {result.returncode}")
     left_out = ", ".join(options.excepted) if options.excepted else "none"
+    cut = ", ".join(options.cut) if options.cut else "none"
     line = (f"outputs {verdict}: {options.candidate} against {options.golden}, "
-            f"outputs left out: {left_out}, in {seconds:.0f} s")
+            f"outputs left out: {left_out}, next states left out: {cut}, in {seconds:.0f} s")
     open(os.path.join(work, "verdict.txt"), "w").write(line + "\n")
     print(line)
     return 0 if result.returncode == 0 else 1
