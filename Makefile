@@ -28,6 +28,7 @@ all: route
 -include eco/eco.mk
 -include eco/rev3.mk
 -include eco/rev4.mk
+-include eco/rev5.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -40,23 +41,29 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
-# Release 2.0: revision 4 to GDS, the sign-off command on its configuration,
-# and the project's own checks on its layout, which read the parasitics of
-# that sign-off run. Revision 4 keeps revision 3's outline and pins, which its
+# Release 2.1: revision 4 to GDS and, from its routed database, revision 5 by
+# the metal-only ECO, then the sign-off command on both configurations and the
+# project's own checks on both layouts, which read the parasitics of those
+# sign-off runs. Revision 4 keeps revision 3's outline and pins, which its
 # sign-off compares with revision 3's final layout, so revisions 1 to 3 are
-# built first. The run has its own log, and the target fails if the sign-off
-# run or any check fails.
+# built first. Two sign-off runs side by side would not fit in memory, so
+# revision 5's runs while revision 4's checks do. Each run has its own log,
+# and the target fails if a sign-off run or any check fails.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_JOBS ?= 7
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-signoff: final eco rev3 rev4
+signoff: final eco rev3 rev4 rev5
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
 	signoff run $(REV4_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP)_rev4.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP)_rev4.log; \
+	signoff run $(REV5_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP)_rev5.log 2>&1 & fifth=$$!; \
 	$(MAKE) --no-print-directory rev4-checks || status=1; \
+	wait $$fifth || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP)_rev5.log; \
+	$(MAKE) --no-print-directory rev5-checks || status=1; \
 	exit $$status
 
 # Release 1.2: revisions 1 to 3 to GDS, the sign-off command on each
