@@ -320,6 +320,10 @@ visible in full, and reads, shrinks and pops are served as before. No list is
 assigned to the lane after the B transfer of the write that cleared the bit.
 Setting the bit again lets the lane take lists where its ring stands.
 
+In revision 5 every built lane is enabled from reset, and ``axil_rst_n`` alone
+sets every bit again, which acts on a lane that software had disabled as a
+write setting its bit would (section 6).
+
 The lane clock stops only when the lane is disabled and idle, and the clock
 gate adds no cycle to any transfer. Its conditions are given in Tempest-FBUF
 Specification, section 8.
@@ -328,21 +332,26 @@ Specification, section 8.
 5. Registers
 ============
 
-The registers are listed below. Addresses are byte addresses, and ``l`` is a
-lane number below ``LANES``.
+The registers are listed below with their reset values by revision.
+Addresses are byte addresses, and ``l`` is a lane number below ``LANES``.
 
-============  ==========================  ======  =======  ====================================================
-Address       Name                        Access  Reset    Fields
-============  ==========================  ======  =======  ====================================================
-0x00          ``LANE_ENABLE``             RW      0        ``[LANES-1:0]`` enables lane ``l`` for new lists
-0x04          ``BLOCK_INFO``              RO      LANES    ``[3:0]`` number of lanes
-0x08          ``TAGS_IN_USE``             RO      0        ``[8:0]`` outstanding tags, 0 to 256
-0x0C          ``ZERO_DEGREE``             RO      0        ``[31:0]`` degree-0 descriptors
-0x10          ``DROPPED_BEATS``           RO      0        ``[31:0]`` R beats whose ID was not outstanding
-0x20 + 4l     ``CREDIT_THRESHOLD[l]``     RW      1        ``[8:0]`` free lines a lane needs to take a list, 0 to 256
-0x40 + 4l     ``ERROR_LINES[l]``          RO      0        ``[31:0]`` lines filled from a beat with an error response
-0x60 + 4l     ``WINDOW_MISSES[l]``        RO      0        ``[31:0]`` reads at or past the window edge
-============  ==========================  ======  =======  ====================================================
+============  ==========================  ======  ==============  ===================  ==========================================================
+Address       Name                        Access  Reset, rev 1-4  Reset, rev 5         Fields
+============  ==========================  ======  ==============  ===================  ==========================================================
+0x00          ``LANE_ENABLE``             RW      0               2\ :sup:`LANES` - 1  ``[LANES-1:0]`` enables lane ``l`` for new lists
+0x04          ``BLOCK_INFO``              RO      LANES           16 + LANES           ``[3:0]`` number of lanes, ``[7:4]`` ``STEPPING``
+0x08          ``TAGS_IN_USE``             RO      0               0                    ``[8:0]`` outstanding tags, 0 to 256
+0x0C          ``ZERO_DEGREE``             RO      0               0                    ``[31:0]`` degree-0 descriptors
+0x10          ``DROPPED_BEATS``           RO      0               0                    ``[31:0]`` R beats whose ID was not outstanding
+0x20 + 4l     ``CREDIT_THRESHOLD[l]``     RW      1               1                    ``[8:0]`` free lines a lane needs to take a list, 0 to 256
+0x40 + 4l     ``ERROR_LINES[l]``          RO      0               0                    ``[31:0]`` lines filled from a beat with an error response
+0x60 + 4l     ``WINDOW_MISSES[l]``        RO      0               0                    ``[31:0]`` reads at or past the window edge
+============  ==========================  ======  ==============  ===================  ==========================================================
+
+In revision 5 ``LANE_ENABLE`` resets with a 1 in each of its ``LANES`` bits,
+so every built lane takes lists after reset without a write, and the bits
+above ``LANES`` read 0 as before. ``STEPPING`` is 0 in revisions 1 to 4 and 1
+in revision 5, so that software can tell the metal stepping apart.
 
 Bits not named in the table read 0 and ignore writes. The counters count up
 by one, wrap at 2\ :sup:`32`, are not cleared by a read and are reset only by
@@ -442,10 +451,35 @@ The effect of each reset is listed below.
 Reset                   Effect
 ======================  ==================================================================================================
 ``rst_n`` alone         The descriptor queue, list contexts, tags, lane rings, list queues and counters are emptied. ``LANE_ENABLE`` and ``CREDIT_THRESHOLD`` keep their values, so the enabled lanes take lists as soon as the core leaves reset. R beats are not accepted during reset, and the memory side must be reset with ``rst_n``, so no beat of a read from before the reset arrives after it. An AXI4-Lite response already due is still given.
-``axil_rst_n`` alone    ``LANE_ENABLE`` returns to 0 and every ``CREDIT_THRESHOLD`` to 1. A write or read in progress on the AXI4-Lite port is abandoned without a response. The core goes on: assigned lists complete, new descriptors wait in the queue, and the counters keep their values.
+``axil_rst_n`` alone    ``LANE_ENABLE`` returns to its reset value of section 5 and every ``CREDIT_THRESHOLD`` to 1. A write or read in progress on the AXI4-Lite port is abandoned without a response. The core goes on: assigned lists complete and the counters keep their values.
 Both                    Every state of the block returns to its reset value.
 ======================  ==================================================================================================
+
+The outcomes of ``axil_rst_n`` alone that differ by revision are listed below.
+
+=========================================  =============================================  =============================================
+Case                                       Revisions 1 to 4                               Revision 5
+=========================================  =============================================  =============================================
+Every built lane, from the reset on        Disabled                                       Enabled
+Descriptors during and after the reset     Wait in the queue until a lane is enabled      Assigned to the lanes as usual
+A lane that software had disabled          Stays disabled                                 Enabled again, as by a write that sets its bit
+=========================================  =============================================  =============================================
+
+In revision 5 the reset acts on a lane that software had disabled in
+mid-traffic as an enable does. The list that the lane holds is requested,
+filled and made visible in full, every fill in flight is written into its
+line, and the lane then takes new lists where its ring stands (section 4.5
+and Tempest-FBUF Specification, section 3.9). Such a lane can take a list
+from the cycle in which the register block's synchronized reset loads the
+enables, while ``axil_rst_n`` is still low.
 
 In the first cycles after a reset ends, an access offered at a port waits until
 its ready rises and is then served normally. A read taken just after
 ``rst_n`` finds an empty window, so it returns the null edge and is counted.
+A read of ``LANE_ENABLE`` offered in the first cycle after ``axil_rst_n``
+rises, alone or with ``rst_n``, returns the reset value of section 5, and
+after ``rst_n`` alone it returns the value held before the reset. A write of
+``LANE_ENABLE`` offered in that cycle is made as any other, and a read taken
+at or before the edge that takes the later of its AW and W returns the value
+before the write. In revision 5 a descriptor offered in the first cycle after
+both resets end goes to a lane with no write to ``LANE_ENABLE``.
