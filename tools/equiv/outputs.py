@@ -63,6 +63,9 @@ def main():
                         help="output port left out of the comparison")
     parser.add_argument("--cut-d", dest="cut", action="append", default=[],
                         help="register whose next state is left out: its D pin becomes an input")
+    parser.add_argument("--expect-differ", dest="expected", action="append", default=[],
+                        help="register whose next state must differ; with it the run passes only if exactly "
+                             "these registers differ")
     parser.add_argument("--vts", default="RVT LVT SLVT")
     parser.add_argument("--wall", default="3600")
     options = parser.parse_args()
@@ -112,6 +115,22 @@ def main():
     cut = ", ".join(options.cut) if options.cut else "none"
     line = (f"outputs {verdict}: {options.candidate} against {options.golden}, "
             f"outputs left out: {left_out}, next states left out: {cut}, in {seconds:.0f} s")
+    if options.expected:
+        # The comparison must fail, and at the next states of exactly the
+        # expected registers
+        import json
+        report = json.load(open(os.path.join(work, "report.json")))
+        comparison = report.get("comparison", {})
+        differ = sorted({point["golden"].rsplit(":", 1)[0] for point in comparison.get("differences", [])})
+        expected = sorted(options.expected)
+        exact = (result.returncode == 1 and not comparison.get("differences_truncated", True)
+                 and differ == expected)
+        line = (f"outputs {'PASS' if exact else 'FAIL'}: {options.candidate} against {options.golden} "
+                f"differs at {len(differ)} points ({', '.join(differ) or 'none'}), expected {len(expected)}, "
+                f"checker verdict {verdict}, in {seconds:.0f} s")
+        open(os.path.join(work, "verdict.txt"), "w").write(line + "\n")
+        print(line)
+        return 0 if exact else 1
     open(os.path.join(work, "verdict.txt"), "w").write(line + "\n")
     print(line)
     return 0 if result.returncode == 0 else 1
