@@ -103,7 +103,7 @@ REV5_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  PROJECT_DIR=$(CURDIR) FLOW_OUT=$(REV5_OUT) FLOW_SCRIPTS=$(CURDIR)/flow
 
 REV5_INPUTS    = $(REV5_BASE) $(REV4_FINAL)/$(TOP).v $(REV4_FINAL)/$(TOP).def $(REV4_FINAL)/$(TOP).gds \
-                 $(REV4_SYNTH) $(REV5_SYNTH) eco/rev5_plan.py eco/rev5.tcl eco/rev5.mk checks/gds_xor.py \
+                 $(REV4_SYNTH) $(REV5_SYNTH) eco/rev5_plan.py eco/rev5.tcl eco/rev5.mk checks/gds_xor.py checks/def_compare.py \
                  tools/pnr.mk $(addprefix constraints/,func.sdc shift.sdc clocks.sdc environment.sdc ports.sdc late_change.sdc)
 
 # Layers that the change may draw on: the signal layers M1 to M7 and the vias
@@ -132,7 +132,59 @@ rev5-layout:
 	cp $(REV5_FINAL)/$(TOP).def $(REV5_RESULTS)/6_final.def
 	$(REV5_MAKE) do-gds
 	cp $(REV5_RESULTS)/6_final.gds $(REV5_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory rev5-def
 	$(MAKE) --no-print-directory rev5-xor
+
+# Cells, the power grid and every net outside the change, from the two
+# revisions' DEF. A neighbour whose wire the router moved within 3 um of a
+# cell of the change, with its pins unchanged, is listed and allowed.
+REV5_DEF_AFTER ?= $(REV5_FINAL)/$(TOP).def
+REV5_DEF_RPT   ?= $(REV5_FINAL)/def_compare.rpt
+
+.PHONY: rev5-def rev5-def-bad
+
+rev5-def:
+	$(PYTHON) checks/def_compare.py --before $(REV4_FINAL)/$(TOP).def --after $(REV5_DEF_AFTER) \
+	    --touched $(REV5_FINAL)/touched_nets.txt --report $(REV5_DEF_RPT)
+
+# A copy of revision 5's DEF with a cell moved, a grid stripe and a wire of a
+# far clock net taken out, and an unused spare input off its tie must fail.
+rev5-def-bad:
+	@mkdir -p $(REV5_DIR)/def_bad
+	$(PYTHON) checks/def_faults.py --def $(REV5_FINAL)/$(TOP).def --out $(REV5_DIR)/def_bad/$(TOP).def \
+	    --untouched clknet_leaf_161_clk --tie-pin "spare_3_nand0 A"
+	@if $(MAKE) --no-print-directory rev5-def REV5_DEF_AFTER=$(REV5_DIR)/def_bad/$(TOP).def \
+	        REV5_DEF_RPT=$(REV5_DIR)/def_bad/def_compare.rpt > $(REV5_DIR)/def_bad/def_compare.log 2>&1; then \
+	    echo "FAIL  the DEF comparison passes a layout with four faults"; exit 1; \
+	fi
+	@grep -E '^(cell moved|special net differs|net outside|pin left|DEF FAIL)' $(REV5_DIR)/def_bad/def_compare.rpt
+	@test $$(grep -cE '^(cell moved|special net differs|net outside|pin left)' $(REV5_DIR)/def_bad/def_compare.rpt) -ge 4 \
+	    || { echo "FAIL  the DEF comparison missed a planted fault"; exit 1; }
+	@echo "PASS  the DEF comparison fails on each planted fault"
+
+# The plan must stop where the synthesized RTL does not change exactly the
+# nine registers that it covers (revision 4's netlist stands for the patched
+# one, so no register changes), and its local proof must refuse a plan that
+# gives lane 0's gate the complement of axil_reset.
+.PHONY: rev5-plan-bad
+
+rev5-plan-bad:
+	@mkdir -p $(REV5_DIR)/plan_bad
+	@if $(PYTHON) eco/rev5_plan.py --before $(REV4_SYNTH) --after $(REV4_SYNTH) \
+	        --layout $(REV4_FINAL)/$(TOP).v --def $(REV4_FINAL)/$(TOP).def --libraries $(REV5_LIBRARIES) \
+	        --top $(TOP) --tcl $(REV5_DIR)/plan_bad/plan.tcl --report $(REV5_DIR)/plan_bad/plan.rpt \
+	        > $(REV5_DIR)/plan_bad/plan.log 2>&1; then \
+	    echo "FAIL  the plan accepts an RTL that changes no register"; exit 1; \
+	fi
+	@grep 'rev5_plan:' $(REV5_DIR)/plan_bad/plan.log
+	@if $(PYTHON) eco/rev5_plan.py --before $(REV4_SYNTH) --after $(REV5_SYNTH) --plant-fault \
+	        --layout $(REV4_FINAL)/$(TOP).v --def $(REV4_FINAL)/$(TOP).def --libraries $(REV5_LIBRARIES) \
+	        --top $(TOP) --tcl $(REV5_DIR)/plan_bad/fault.tcl --report $(REV5_DIR)/plan_bad/fault.rpt \
+	        > $(REV5_DIR)/plan_bad/fault.log 2>&1; then \
+	    echo "FAIL  the local proof accepts a plan with a fault"; exit 1; \
+	fi
+	@grep 'rev5_plan:' $(REV5_DIR)/plan_bad/fault.log
+	@echo "PASS  the plan stops on other registers than it covers, and its proof on a planted fault"
 
 # Layer by layer XOR of the two revisions' GDS
 REV5_XOR_GDS ?= $(REV5_FINAL)/$(TOP).gds
@@ -155,7 +207,8 @@ rev5-equiv: rev5-synth
 
 # Revision 5's netlist against revision 4's, registers paired by name in every
 # mode. With the next states of the lane enables and of read data bit 4 left
-# out the two must be equal, and with nothing left out they must not be.
+# out the two must be equal, and with nothing left out they must differ at
+# those nine next states and nowhere else.
 REV5_CHANGED_REGISTERS := $(foreach lane,0 1 2 3 4 5 6 7,u_regs.lane_enable[$(lane)]$$_DFFE_PP_) \
                           u_regs.s_axil_rdata[4]$$_DFFE_PP_
 
@@ -164,12 +217,8 @@ rev5-equiv-rev4:
 	    --work $(REV5_DIR)/equiv_rev4 $(foreach register,$(REV5_CHANGED_REGISTERS),--cut-d '$(register)')
 
 rev5-equiv-rev4-all:
-	@$(PYTHON) tools/equiv/outputs.py --golden $(REV4_FINAL)/$(TOP).v --candidate $(REV5_FINAL)/$(TOP).v \
-	    --work $(REV5_DIR)/equiv_rev4_all > $(REV5_DIR)/equiv_rev4_all.log 2>&1 || true
-	@cat $(REV5_DIR)/equiv_rev4_all/verdict.txt
-	@grep -q 'FAIL not equivalent' $(REV5_DIR)/equiv_rev4_all/verdict.txt \
-	    || { echo "FAIL  revision 5 is not shown to differ from revision 4 with nothing left out"; exit 1; }
-	@echo "PASS  revision 5 differs from revision 4 where nothing is left out"
+	$(PYTHON) tools/equiv/outputs.py --golden $(REV4_FINAL)/$(TOP).v --candidate $(REV5_FINAL)/$(TOP).v \
+	    --work $(REV5_DIR)/equiv_rev4_all $(foreach register,$(REV5_CHANGED_REGISTERS),--expect-differ '$(register)')
 
 # ------------------------------------------------------------------------------
 # Spare reach of revision 4
@@ -233,6 +282,8 @@ rev5-checks: rev5-src
 	$(MAKE) --no-print-directory rev5-equiv-rev4 || status=1; \
 	$(MAKE) --no-print-directory rev5-equiv-rev4-all || status=1; \
 	$(MAKE) --no-print-directory rev5-xor-bad || status=1; \
+	$(MAKE) --no-print-directory rev5-def-bad || status=1; \
+	$(MAKE) --no-print-directory rev5-plan-bad || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck SIM_DESIGN=$(REV5_DESIGN) SIM_DIR=$(REV5_DIR)/tb || status=1; \
 	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(REV5_FINAL)/$(TOP).v \
 	    SCANSHIFT_DIR=$(BUILD)/checks/scan_rev5 || status=1; \

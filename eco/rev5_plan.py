@@ -424,6 +424,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--plant-fault", action="store_true",
+                        help="give lane 0's gate axil_reset's complement, which the local proof must refuse")
     options = parser.parse_args()
 
     functions = cell_functions(options.libraries)
@@ -586,7 +588,7 @@ def main():
         functions = [need for need, _ in roles]
         if functions[0] == "nor":
             data = nearest(data_true)
-            reset = nearest(reset_true)
+            reset = nearest(reset_false if options.plant_fault and lane == 0 else reset_true)
             if len(roles) == 1:
                 gates.append((number, roles[0][1], [data, reset], output))
             else:
@@ -594,7 +596,7 @@ def main():
                 gates.append((number, roles[1][1], [f"{prefix}_data_buffered"], output))
         else:
             data = nearest(data_false)
-            reset = nearest(reset_false)
+            reset = nearest(reset_true if options.plant_fault and lane == 0 else reset_false)
             gates.append((number, roles[0][1], [data, reset], f"{prefix}_data_n"))
             gates.append((number, roles[1][1], [f"{prefix}_data_n"], output))
         rewires.append((gate, reset_pin, pins[reset_pin], pins[hold_pin]))
