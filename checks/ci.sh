@@ -42,6 +42,8 @@ step rev4-function bash -c "make rev4-src && signoff run signoff/tempest_fbuf_re
 step rev4-equiv-rev3 make rev4-equiv-rev3
 step rev4-equiv-rev3-bad make rev4-equiv-rev3-bad
 step rev4-xcheck make sim-xcheck SIM_DESIGN=build/rev4/design.json SIM_DIR=build/rev4/tb
+step rev5-function bash -c "make rev5-src && signoff run signoff/tempest_fbuf_rev5.toml --only lock,design,bench"
+step rev5-lanes make rev5-lanes
 
 # ------------------------------------------------------------------------------
 # Implementation at full size
@@ -73,6 +75,17 @@ step rev3-outputs make rev3-outputs
 step rev4 make rev4
 step rev4-equiv make rev4-equiv
 step rev4-scanshift make scanshift SCANSHIFT_NETLIST=build/rev4/flow/final/tempest_fbuf.v SCANSHIFT_DIR=build/checks/scan_rev4
+
+# ------------------------------------------------------------------------------
+# Revision 5, metal-only on revision 4's layout
+# ------------------------------------------------------------------------------
+
+step rev5 make rev5
+step rev5-equiv make rev5-equiv
+step rev5-equiv-rev4 make rev5-equiv-rev4
+step rev5-equiv-rev4-all make rev5-equiv-rev4-all
+step rev5-plan-bad make rev5-plan-bad
+step rev5-def-bad make rev5-def-bad
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -345,3 +345,130 @@ gates (296 are new) and summed the planned savings to 225 mW where they give
      - Both limits are measured on revision 4's layout by the project's
        targets check.
      - ``make rev4-checks`` (targets on revision 4's final layout)
+
+4. Revision 5 metal stepping
+============================
+
+The stepping of revision 5 was reviewed against the requirements, Tempest-FBUF
+Interface and section 18 of the specification alone, after the first ECO run
+and before sign-off. The review worked ``axil_rst_n`` alone in mid-traffic
+with one lane disabled and fills outstanding on it, ``rst_n`` alone, both
+resets together, an access and a write of ``LANE_ENABLE`` in the first cycle
+after each reset, reads of ``BLOCK_INFO`` at every lane count, a spare gate
+whose old tie leaves an input open, scan shift and capture with the used spare
+cells outside the chains, an X from a spare cell at power-up, the gate
+functions of the plan, the masks and the timing. The first three cases, the
+first-cycle accesses, the ``BLOCK_INFO`` values, shift, the power-up X and
+the gate functions showed no fault. The twelve findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The requirements name two revisions and freeze the RTL for the late
+       change, and revision 5 changes the register RTL, so it breaks that
+       rule if it is taken for the late change.
+     - high
+     - Not a fault of the design, a gap in section 18, which did not say
+       where revision 5 stands. It is a later stepping of revision 4, after
+       the requirements' two revisions (1 and 2), with an RTL change of its
+       own that the tile's boot asks for. Revisions 1 to 4 and their RTL stay
+       as they are. Section 18 now says so.
+     - Document; the lock check of every sign-off run (revision 1's bench and
+       limits unchanged)
+   * - S2
+     - Rerouting a net that lost a pin could cut a power stripe on M5 to M7,
+       or move a net outside the change, and no check would see it: LVS
+       keeps the mesh connected, the XOR allows M1 to M7, and sign-off keeps
+       only M8, M9 and their vias.
+     - medium
+     - The ECO stage compares both revisions' DEF: every cell, the power and
+       ground nets shape for shape, every net outside the change, and every
+       pin that lost its net. A neighbour whose wire moved within 3 um of a
+       cell of the change, with the same pins, is listed (one clock leaf net
+       in run E7).
+     - ``make rev5-def`` in the stage; ``make rev5-def-bad`` (fails on a moved
+       cell, a missing stripe, a far net's missing wire and an open spare
+       input)
+   * - S3
+     - No bench case holds ``axil_rst_n`` at its minimum length at each phase
+       of ``clk``, or lets the synchronized reset meet the commit of a write
+       of 0 to ``LANE_ENABLE``, where the reset must win.
+     - medium
+     - Both cases are added to revision 5's bench.
+     - Revision 5's bench (``fbuf_tb.patch``), seen to fail on an RTL where
+       the write wins
+   * - S4
+     - No bench case wakes a lane whose clock gate has closed: the case of
+       section 18.6 has fills outstanding, so the lane clock runs.
+     - medium
+     - A case is added with the lane disabled and idle and a descriptor
+       waiting that only it can take, then ``axil_rst_n`` alone.
+     - Revision 5's bench (``fbuf_tb.patch``)
+   * - S5
+     - The register slave's bench runs one, four, eight and nine lanes, so
+       five to seven are never read.
+     - low
+     - ``make rev5-lanes`` runs one and four to nine lanes.
+     - ``make rev5-lanes``
+   * - S6
+     - The interface's response tables name revision 3 only, so revisions 4
+       and 5 have no outcome.
+     - low
+     - The tables and their text say revisions 3 to 5.
+     - Document
+   * - S7
+     - Section 18 said that nothing else changes at any port, but after
+       power-up revision 5 assigns a waiting descriptor with no write, which
+       revision 4 does not.
+     - low
+     - Section 18 names the port outcomes that follow from the new reset
+       value (Tempest-FBUF Interface, sections 4.5, 5 and 6).
+     - Revision 5's bench, first descriptor after both resets
+   * - S8
+     - The instance comparison, the check of the changed registers and the
+       local proof of the plan were never seen to fail, and a failing
+       comparison with revision 4 shows only that something differs.
+     - low
+     - The DEF comparison fails on a moved cell; the plan stops on a wrong
+       set of changed registers and on a planted fault; the comparison with
+       nothing left out must differ at exactly the nine next states.
+     - ``make rev5-def-bad``, ``make rev5-plan-bad``,
+       ``make rev5-equiv-rev4-all``
+   * - S9
+     - An unused spare input taken off its tie would float, and no check
+       looks at unused spare cells.
+     - low
+     - The DEF comparison fails on every pin that had a net in revision 4
+       and has none in revision 5.
+     - ``make rev5-def-bad`` (an unused NAND2 input off its tie)
+   * - S10
+     - The 11 um rule rests on one figure, and the legs reach 34.5 um with no
+       stated slew.
+     - low
+     - None needed. The stage fails on any net over 120 ps at SS, input legs
+       included, and the worst is 101.6 ps (run E7); section 18.7 lists each
+       leg's length.
+     - The ECO stage; sign-off's electrical check
+   * - S11
+     - In capture, ``test_mode`` takes the reset from the pin, so the nine
+       changed flip-flops capture other values than in revision 4, and any
+       capture patterns of revision 4 are wrong for revision 5.
+     - low
+     - The block delivers no capture patterns. The integration notes say
+       that patterns must be generated from revision 5's netlist, and
+       section 18.4 says how capture sees the new gates.
+     - Document; scan shift simulation of revision 5
+   * - S12
+     - The netlist proved against a netlist synthesized from the patched
+       RTL would carry a synthesis error into both sides.
+     - low
+     - None needed. The equivalence run of ``make rev5-equiv`` and sign-off's
+       rtl check compare the final netlist with the patched RTL itself.
+     - ``make rev5-equiv``; sign-off's ``rtl`` check

@@ -310,6 +310,7 @@ Command              Database read                                    Views run 
 ``make views-eco``   ``build/eco/final`` (``VIEWS_ECO_BASE``)         about 70 s
 ``make views-rev3``  ``build/rev3/final`` (``VIEWS_REV3_BASE``)       about 70 s
 ``make views-rev4``  ``build/rev4/flow/final``                        about 70 s
+``make views-rev5``  ``build/rev5/final``                             about 70 s
 ``make views-diff``  the views of revisions 2 and 3                   about 5 s
 ===================  ===============================================  ==============
 
@@ -438,3 +439,37 @@ release 2.0's own run (SO12) has the same checksum as run N8's.
   scan chains, so the chain lengths and order of section 6 hold.
 - The scan chains keep their ports and lengths (section 6) and shift through
   every gate, since shift holds ``scan_en`` and ``test_mode`` at 1.
+
+7.7 Revision 5
+--------------
+
+Revision 5 is the metal stepping of Tempest-FBUF Specification, section
+Revision 5: revision 4's layers up to the local interconnect unchanged, with
+``LANE_ENABLE`` reset to every built lane enabled and ``STEPPING`` 1 in
+``BLOCK_INFO``, wired from revision 4's spare cells. For the tile it changes
+the items below. The figures come from views run V5, written by ``make
+views-rev5`` from the layout of ECO run E7 and compared by
+``flow/views_diff.py`` (``make views-diff-rev5``) with revision 4's views
+written in the same run from release 2.0's layout.
+
+- Boot: every built lane takes lists from reset, so the boot sequence needs
+  no write of ``LANE_ENABLE`` before the first descriptor. ``axil_rst_n``
+  alone now enables every lane again, also a lane that software had disabled
+  (Tempest-FBUF Interface, section 6). Software tells the stepping by
+  ``BLOCK_INFO`` bits ``[7:4]``: 0 in revision 4 and 1 in revision 5.
+- The LEF abstract has the same 1,895 pins, shape for shape. Only the
+  obstructions differ (151,018 rectangles against 151,031), since the
+  change's wires run on M2 to M7. The outline, pins and pin order are
+  revision 4's.
+- The two timing models have the same pins and arcs. Values move by at most
+  0.9 ps at the ports, and the ``axil_clk`` minimum period of the models
+  rises from 862.1 to 918.4 ps at SS, still far below the 1,418 ps period,
+  because the lane enables' next state now passes a spare gate.
+- The SDC files are revision 4's but for the port budgets' reference pins.
+- Masks: M2 to M7 and the vias V1 to V6 change, twelve masks (run E7, XOR of
+  both revisions' GDS). The base layers, M1, M8, M9, V7 and V8 are revision
+  4's, so a revision 4 wafer held before metal can be finished as revision 5.
+- Scan keeps its chains. The nine flip-flops that the change feeds capture
+  other values than in revision 4, so capture patterns, which the block does
+  not deliver, must be generated from revision 5's netlist.
+

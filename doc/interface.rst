@@ -176,7 +176,7 @@ giving ``64'hFFFF_FFFF_0000_0000``.
 A transfer takes place on a rising clock edge at which valid and ready are both
 high. Every output but the constant AXI4 fields is driven straight from a
 flip-flop, and no input port reaches an output port through logic alone. In
-revision 3, ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are the one exception:
+revisions 3 to 5, ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are the one exception:
 each is decoded from flip-flops of the register slave (the held word address
 and the valid flag), with no input port on the path, and that path is timed
 against the AXI4-Lite output budget.
@@ -383,13 +383,13 @@ AR transfer, with no synchronizer.
 5.1 Responses
 -------------
 
-Revisions 1 and 2 answer every access with OKAY. Revision 3 answers an access
-that cannot act with SLVERR (``2'b10``), so that software sees it. The
+Revisions 1 and 2 answer every access with OKAY. Revisions 3 to 5 answer an
+access that cannot act with SLVERR (``2'b10``), so that software sees it. The
 outcome of an access depends only on the class of its address, which is
 decided by address bits ``[7:2]``. The outcomes are listed below.
 
 ==========  ==============  ================  =============  ==============
-Class       Write, rev 1-2  Write, rev 3      Read, rev 1-2  Read, rev 3
+Class       Write, rev 1-2  Write, rev 3-5    Read, rev 1-2  Read, rev 3-5
 ==========  ==============  ================  =============  ==============
 RW          Made, OKAY      Made, OKAY        Value, OKAY    Value, OKAY
 RO          Ignored, OKAY   Ignored, SLVERR   Value, OKAY    Value, OKAY
@@ -404,10 +404,10 @@ for lane 8, whose credit threshold stays at its reset value of 1 and whose
 counters cannot be read.
 
 ``BRESP[0]`` and ``RRESP[0]`` are always 0. The cases that the table leaves
-open have the outcomes below in revision 3.
+open have the outcomes below in revisions 3 to 5.
 
 ================================================  =============================================================================================
-Case                                              Outcome in revision 3
+Case                                              Outcome in revisions 3 to 5
 ================================================  =============================================================================================
 Write to a RW register with ``wstrb`` 0           Nothing changes, OKAY
 Write to a RO or unmapped address, any ``wstrb``  Ignored, SLVERR

@@ -28,6 +28,7 @@ Revision  Content
 2         The late change of section 15: hold uncertainty 10 ps and data transition 120 ps, by ECO on the routed database of revision 1
 3         The register responses of section 16: SLVERR for bad register accesses, by ECO on the routed database of revision 2
 4         The power respin of section 17: clock gates on the macro ports and list entries, spare cells, laid out afresh on revision 3's outline
+5         The metal stepping of section 18: lanes enabled from reset and a stepping field, wired from revision 4's spare cells on its routed database
 ========  ==========================================================================
 
 The RTL of revision 1 is frozen at commit 309ef2d. A later change of the RTL
@@ -261,7 +262,8 @@ The register block is an AXI4-Lite slave on ``axil_clk``. The configuration
 registers (``LANE_ENABLE`` and ``CREDIT_THRESHOLD``) are in the ``axil_clk``
 domain, and the status counters are in the ``clk`` domain, read with no
 synchronizer over the synchronous crossing. Lane enables reset to 0, so no
-list is assigned until software enables a lane. Thresholds reset to 1 and
+list is assigned until software enables a lane. In revision 5 they reset to
+1, so every built lane takes lists from reset (section 18). Thresholds reset to 1 and
 saturate at 256, and a threshold of 256 gives a lane a new list only when its
 ring is empty.
 
@@ -354,7 +356,7 @@ The effect of each reset alone is given below.
 Reset                   Effect
 ======================  =====================================================================================
 ``rst_n`` alone         Empties the descriptor queue, list contexts, tags, lane rings, list queues and counters. The configuration registers keep their values, so enabled lanes take lists as soon as the core leaves reset.
-``axil_rst_n`` alone    Returns ``LANE_ENABLE`` to 0 and the thresholds to 1, and abandons an AXI4-Lite transfer in progress. The core drains its assigned lists and keeps its counters.
+``axil_rst_n`` alone    Returns ``LANE_ENABLE`` to 0 (to every lane enabled in revision 5) and the thresholds to 1, and abandons an AXI4-Lite transfer in progress. The core drains its assigned lists and keeps its counters.
 Both                    Every state returns to its reset value.
 ======================  =====================================================================================
 
@@ -1208,3 +1210,303 @@ proved at once gives no answer within an hour.
 Scan shift, where the list entry gates pass every edge, is not compared;
 revision 4's scan shift simulation runs through every chain.
 
+
+18. Revision 5: metal stepping
+==============================
+
+Revision 5 is a stepping of revision 4 made in metal alone. The tile's boot
+sequence starts traffic without a register write, and its software must tell
+a metal stepping from the base one, so two register behaviours change and
+nothing else does at any port:
+
+- ``LANE_ENABLE`` resets to every built lane enabled (bits ``[LANES-1:0]`` all
+  1) instead of 0. It is still reset only by ``axil_rst_n``, and written and
+  read as before.
+- ``BLOCK_INFO`` gains the field ``STEPPING`` in bits ``[7:4]``. It reads 0 in
+  revisions 1 to 4 and 1 in revision 5. Bits ``[3:0]`` keep ``LANES``.
+
+Every port keeps revision 4's cycle timing. The outcomes at the ports that
+follow from the new reset value (lists taken after reset with no write, and a
+lane that software had disabled enabled again by ``axil_rst_n``) are given in
+Tempest-FBUF Interface, sections 4.5, 5 and 6. Every cell of revision 4
+stays, with its place and orientation, taps and fill included, and the change
+is wired from revision 4's spare cells (section 17.6). Revision 5 is held to
+every limit of revision 4.
+
+Revision 5 is a later stepping of revision 4. It is not the late change of
+section 15, which made revision 2 from revision 1 with revision 1's RTL
+frozen. Its register change comes from the tile's boot sequence, and
+revisions 1 to 4, their RTL and their benches stay as they are.
+
+18.1 Patches
+------------
+
+Revision 5's RTL and bench are a patch set on revision 4's patched copy
+(``eco/rev5``), applied by ``make rev5-src`` into ``build/rev5/src``. The
+locked bench, model and revision 3's patches stay as they are.
+
+========================  =====================================================================
+Patch                     Change
+========================  =====================================================================
+``fbuf_regs.patch``       Reset value of the lane enables, ``STEPPING`` in ``BLOCK_INFO``
+``fbuf_ref.patch``        The reference model's reset value and ``BLOCK_INFO``
+``fbuf_tb.patch``         Reset cases of section 18.6 and the read of ``STEPPING``
+``fbuf_regs_tb.patch``    The register slave's bench: reset value by ``LANES``, ``STEPPING``
+========================  =====================================================================
+
+18.2 Logic
+----------
+
+The patched RTL is synthesized in whole, and its netlist is simulated beside
+revision 4's from the same 4,096 random register states and inputs. Of the
+19,177 registers, exactly nine have another next state: the eight lane enables
+and bit 4 of the read data register ``s_axil_rdata``. The script of the change
+(``eco/rev5_plan.py``) stops if the set differs. In the layout, each change
+is made as logic on revision 4's netlist, with nets found by query.
+
+The read data register loads ``read_value`` when ``read_pending`` is set, and
+bit 4 must now also be set by a read of word 1. The layout has no net for
+word 1, but two nets of revision 4's read decode AND to it exactly (their
+truth tables over the six ``read_word`` registers are computed in whole). Four
+spare cells of the group nearest the register make the term and merge it:
+
+.. code-block:: text
+
+   word_n  = NAND2(decode_a, decode_b)          read_word != 1
+   read    = NOR2(read_pending_n, word_n)       read of word 1
+   next_n  = NOR2(old_next, read)
+   next    = INV(next_n)                        to the D pin of s_axil_rdata[4]
+
+Each lane enable's next state is an OAI32 in revision 4: write data,
+``axil_reset`` and the hold term (the enable is neither loaded nor in reset)
+on its A inputs, and the load term and the enable itself on its B inputs.
+Its output is a weak gate that cannot drive to a spare group within the slew
+limit, so that gate is rewired in place. Its ``axil_reset`` pin takes the
+hold term's net, and its write data pin takes the write data ANDed with the
+inverse of ``axil_reset``, made by a spare NOR2 (or a NAND2 and an inverter
+on the complements). While ``axil_reset`` is asserted all three A inputs are
+then low, so the next state is 1. Otherwise the gate is as before. Where the
+group lies more than 11 um from the gate, the group's buffer or inverter
+drives the wire, because a spare NOR2 reached 123 ps over 12.7 um.
+
+The groups are chosen by distance from the gate or register that each change
+joins, the nearest group that still holds the cells being taken first.
+Before the layout is touched, the script proves each of the nine patched next
+states equal to the new function: over every state of their 19 input
+registers for the lane enables, and over 4,096 random states of the 37 for
+the read data bit, which the equivalence proofs of section 18.5 then cover in
+whole. The cells used are listed below (run E7, section 18.7).
+
+=========  =====================================  ==============================  ========
+Group      Cells used                             Function                        Distance
+=========  =====================================  ==============================  ========
+12         NAND2, NOR2, NOR2, INV                 ``BLOCK_INFO`` bit 4            8.5 um
+13         NOR2, BUF, NOR2, AOI22, NAND2, INV     Lane enables 0 to 3             4.8 to 13.3 um
+2          NOR2, BUF, NAND2, INV                  Lane enables 4 and 5            25.8 to 26.1 um
+12         AOI22, BUF                             Lane enable 6                   30.7 um
+14         NAND2, INV                             Lane enable 7                   34.5 um
+=========  =====================================  ==============================  ========
+
+An AOI22 with each input pair joined is a NOR2, and a NAND2 with its inputs
+joined is an inverter. Every spare cell still unused keeps its tie.
+
+18.3 Masks
+----------
+
+The new wires are routed on revision 4's signal layers, M2 to M7, and cell
+pins are reached on M1, so the change may draw on M1 to M7 and the vias V1 to
+V6. A first run (E6) held the new wires to M5, but some nets that lose a pin,
+and so are routed again, already ran on M6 in revision 4, and the router took
+M6 and M7 for others, so those layers changed anyway. In run E7 the XOR finds
+differences on M2 to M7 and V1 to V6, twelve masks, and none on M1. Every
+other layer must stay as revision 4 has it, for the reasons below.
+
+- The base layers (wells, diffusion, gate, the local interconnect and V0)
+  hold the cells. No cell is added, removed, resized or moved.
+- M8 and M9, with V7 and V8, carry the top of the power grid, which no signal
+  uses. The router may not move any net that the change does not touch, so
+  the power straps on M5 to M7 and the clock trunks stay too, though their
+  masks are made again. One neighbour moved: the router shifted the pin
+  access of a clock leaf net (``clknet_leaf_51_clk``) by 0.07 um beside
+  ``s_axil_rdata[4]`` to reach that register's D pin, with the same pins.
+
+The change is shown to keep the base layers in four ways. The ECO script
+compares every instance with revision 4's (cell, place and orientation, fill
+and taps included) after the patch and after routing, and stops on any
+difference. The stage then compares both revisions' DEF
+(``checks/def_compare.py``): every cell, the power and ground nets shape for
+shape, every net outside the change, every pin that had a net, and the
+highest metal of the change, which must be M7 or lower. A layer-by-layer XOR
+of the two revisions' GDS (``checks/gds_xor.py``) lists every layer with its
+count of differing shapes and fails on a difference on any layer outside M1
+to M7 and V1 to V6. The DEF comparison was seen to fail on a copy with a
+moved cell, a missing grid stripe, a missing wire of a far net and an unused
+spare input off its tie, and with M5 as the highest metal; the XOR on a copy
+of revision 5's GDS with one cell moved by one site. Sign-off compares the
+final layout with revision 4's final DEF and keeps the base layers, clock
+tree, ports, pins, pin order and outline, and the layers M8, M9, V7 and V8.
+
+18.4 Scan, reset and start-up
+-----------------------------
+
+The spare cells used are combinational and outside the chains. The flip-flops
+that they feed keep their scan pins, so every chain shifts as in revision 4.
+In capture the new gates are seen through those flip-flops, and with
+``test_mode`` at 1 the register block's reset comes from the ``axil_rst_n``
+pin through the synchronizer's bypass, so the nine changed flip-flops capture
+other values than in revision 4. The block delivers no capture patterns, and
+patterns for revision 5 must be generated from its own netlist. No spare
+flip-flop is used, and the used gates have no state, so at power-up they carry
+no X beyond that of their inputs, which the four-state simulation starts
+from. An open input would float, so the script checks that every input of a
+used cell leaves the tie net for another net, the DEF comparison fails on a
+pin that lost its net, and sign-off's structure check finds no undriven net.
+
+18.5 Steps
+----------
+
+The ECO is a scripted stage (``make rev5``) on revision 4's routed database.
+
+1. The patched RTL is synthesized, the changed registers are found, and the
+   plan of section 18.2 is written as a Tcl file of cells, pins and nets.
+2. The routed database of revision 4 is read with the SS and FF libraries,
+   extracted, and timed in both modes with the limits of revision 4.
+3. The used spare cells leave their tie nets and are wired by the plan, the
+   rewired pins move, and the read data register's D pin takes its new net.
+   Any added, removed, resized or moved cell stops the run.
+4. Nets that lost a pin (the old nets of the rewired pins and the tie nets of
+   the used groups) lose their wires. Nets that only gained a load keep them
+   and get a branch. Every other net is marked so that the router leaves it.
+5. The touched nets are routed on M2 to M7, the wires extracted and the
+   figures recorded. The database, DEF, netlist and GDS are written, and the
+   DEF comparison of section 18.3 must pass.
+
+The stage fails if hold misses at either corner in either mode, setup misses
+at SS, a net is over 120 ps at SS or the router leaves a violation. Revision
+5's netlist is then proved equal to its own synthesized RTL, and, register by
+register in every mode, equal to revision 4's with the next states of the
+nine changed registers left out. With nothing left out the same comparison
+must fail, so the difference is confined to those nine.
+
+18.6 Verification
+-----------------
+
+The patched bench checks ``LANE_ENABLE`` in the first cycle after each reset
+(``axil_rst_n`` alone, ``rst_n`` alone and both, from a random start and in
+mid-traffic), a lane that software had disabled and that ``axil_rst_n`` alone
+enables again while its fills are outstanding, an access and a write of
+``LANE_ENABLE`` in the first cycle after each reset, and ``STEPPING``. Three
+cases hold ``axil_rst_n`` low for exactly its minimum length, at either phase
+of ``clk`` against ``axil_clk``:
+
+- from a random enable value in mid-traffic, after which a read in the first
+  cycle returns every lane enabled and 24 lists reach every lane with no
+  write;
+- with every lane disabled and idle, so that the lane gates are closed, and
+  one descriptor waiting: the reset must give the next lane in round-robin
+  order its first line request exactly as many cycles after the enables load
+  as a write does, and the list must complete;
+- the same with a write of 0 to ``LANE_ENABLE`` made at the edge where the
+  reset loads the enables, where the reset must win.
+
+The bench fails on an RTL where the write wins over the reset, where the
+reset value loads late, and where the enables load one register cycle late.
+No copy with a fault in a lane's clock gate fails it, because the splitter's
+registered hold term keeps the gate open for every list and fill, and nothing
+else in the lane reads the enable. The register slave's own bench runs at one
+lane and at every count from four to nine (``make rev5-lanes``).
+
+18.7 Results
+------------
+
+The figures below come from ECO run E7 on release 2.0's layout of revision 4
+and are the ECO's own, with the layout tool's extraction and the limits of
+revision 4, in ps. The sign-off figures of revision 5 are given in the README
+and the runs record of release 2.1.
+
+==================================  ==========  ==========
+Figure                              Start       ECO
+==================================  ==========  ==========
+Setup WNS, SS, func                 +0.2        +0.2
+Setup TNS, SS, func                 0.0         0.0
+Hold WNS, SS, func                  +19.6       +19.6
+Hold WNS, FF, func                  +1.5        +1.4
+Hold WNS, SS, shift                 +3.8        +3.8
+Hold WNS, FF, shift                 +1.5        +1.4
+Worst slew, SS                      99.2        101.6
+Nets over 120 ps, SS                0           0
+==================================  ==========  ==========
+
+The stage used 18 spare cells in four groups (12, 13, 2 and 14) and moved 16
+pins of the eight OAI32 gates, and added, removed, resized and moved no cell.
+It created 18 nets, one for each used cell's output, and routed 43 nets
+again: the 18 new nets, the eight old write data nets and the reset net that
+lost a pin, the old D net of the read data bit, the four tie nets, and the
+nets that gained a load. The touched nets grew from 576.7 to 1,121.8 um, 545
+um of wire added, and the router left no violation. The new legs are listed
+below by length.
+
+=====================================  ========  ==========================
+Net                                    Length    Driver
+=====================================  ========  ==========================
+Lane enable 7 write data term          34.6 um   INVx1, group 14
+Lane enable 6 write data term          30.9 um   BUFx2, group 12
+Lane enable 4 write data term          26.8 um   BUFx2, group 2
+Lane enable 5 write data term          25.7 um   INVx1, group 2
+Lane enable 0 write data term          13.4 um   BUFx2, group 13
+Lane enable 1 write data term          10.9 um   NOR2xp33, group 13
+Lane enable 2 write data term          9.4 um    AOI22xp33, group 13
+Read data bit 4 next state             8.7 um    INVx1, group 12
+Lane enable 3 write data term          4.9 um    INVx1, group 13
+=====================================  ========  ==========================
+
+18.8 Spare reach
+----------------
+
+Revision 4's 31 spare groups stand in the north and south bands, none between
+the bank rows, so what a later metal-only change can reach depends on the
+unit. Run R5S1 (``make rev4-spare-reach``) timed a detour to a group and back
+at SS with the 5% derate, a BUFx2 driving each leg to an INVx1 input over a
+wire half on M4 (20.3 ohm and 0.189 fF a micron) and half on M5 (19.3 ohm,
+0.172 fF). It costs 28 ps with no wire and 44, 67, 113, 205, 299 and 404 ps
+at 10, 25, 50, 100, 150 and 200 um. A leg over 75 um breaks the 120 ps
+transition limit.
+
+A unit's registers are its flip-flops by name, and the lane port registers
+are the lane flip-flops clocked from ``clk`` through no gate. The reach is the
+longest detour that fits in their setup slack at SS, read from revision 4's
+sign-off parasitics. Each unit's medians are listed below in um or ps, and
+Worst is the farthest flip-flop's nearest group.
+
+===================  =====  =====  =====  =====  =====  =====  =========  =====  =========
+Unit                 Flops  1st    2nd    4th    Worst  Slack  Slack 10%  Reach  Reach 10%
+===================  =====  =====  =====  =====  =====  =====  =========  =====  =========
+Intake               111    18.0   48.2   108.1  33.2   143.3  95.5       67     41
+Splitter             967    16.8   35.2   70.9   105.4  73.5   51.5       28     15
+Tags                 542    16.7   31.5   62.0   34.1   147.2  100.2      69     43
+Fill path            1,553  31.2   50.9   97.0   120.3  507.3  91.8       245    38
+Lane 0               1,903  16.1   27.5   47.6   80.6   263.1  177.4      131    86
+Lane 1               1,903  15.9   26.6   42.2   62.4   327.4  178.2      163    86
+Lane 2               1,903  15.6   26.6   42.5   91.4   296.6  179.4      149    87
+Lane 3               1,903  15.1   26.6   42.3   90.8   327.9  188.2      164    91
+Lane 4               1,903  15.1   26.5   42.0   66.5   318.7  174.7      159    84
+Lane 5               1,903  17.1   27.1   42.7   74.6   249.1  171.5      124    82
+Lane 6               1,903  15.4   27.2   48.6   56.0   222.4  160.2      109    76
+Lane 7               1,903  14.1   26.2   42.4   52.9   269.9  178.6      135    86
+Register slave       762    12.5   26.1   44.7   54.1   263.9  119.0      131    53
+Lane port registers  1,160  15.0   29.7   43.7   61.4   153.0  20.7       72     none
+===================  =====  =====  =====  =====  =====  =====  =========  =====  =========
+
+Every unit reaches a group at its median slack. At the 10th percentile the
+splitter (nearest group 16.8 um, slack 51.5 ps, reach 15 um) and the lane
+port registers (nearest group 15.0 um, slack 20.7 ps, less than the 28 ps of
+the group's buffer alone) are not served, and 254 flip-flops of the fill path
+have no group within 75 um, because the north band has none between x = 138
+and 229 um. The next full-layer respin should put groups between the bank
+rows and in that gap of the north band. Revision 5 cannot move spare cells,
+so nothing is mended here.
+
+The measurement is an estimate. The detour is a straight L of wire with
+grounded capacitance, both legs are driven by a BUFx2 where a unit's own gate
+may be weaker, and the slack is the setup slack at the D pin in the
+functional mode only. The lane rows include the lane port registers.

@@ -63,10 +63,10 @@ rev5-synth: rev5-src
 
 .PHONY: rev5-lanes
 
-# The register slave's own bench at one, four, eight and nine lanes, on
-# revision 5's copy, so that the reset value of LANE_ENABLE is seen to take
-# the width of the built lanes.
-REV5_LANES     ?= 1 4 8 9
+# The register slave's own bench at one lane and at every count from four to
+# nine, on revision 5's copy, so that the reset value of LANE_ENABLE is seen
+# to take the width of the built lanes.
+REV5_LANES     ?= 1 4 5 6 7 8 9
 REV5_LANES_RTL ?= $(REV5_SRC)/rtl/fbuf_regs.sv
 REV5_LANES_DIR ?= $(REV5_DIR)/lanes
 
@@ -103,7 +103,7 @@ REV5_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  PROJECT_DIR=$(CURDIR) FLOW_OUT=$(REV5_OUT) FLOW_SCRIPTS=$(CURDIR)/flow
 
 REV5_INPUTS    = $(REV5_BASE) $(REV4_FINAL)/$(TOP).v $(REV4_FINAL)/$(TOP).def $(REV4_FINAL)/$(TOP).gds \
-                 $(REV4_SYNTH) $(REV5_SYNTH) eco/rev5_plan.py eco/rev5.tcl eco/rev5.mk checks/gds_xor.py checks/def_compare.py \
+                 $(REV4_SYNTH) $(REV5_SYNTH) eco/rev5_plan.py eco/rev5.tcl eco/rev5.mk checks/def_compare.py \
                  tools/pnr.mk $(addprefix constraints/,func.sdc shift.sdc clocks.sdc environment.sdc ports.sdc late_change.sdc)
 
 # Layers that the change may draw on: the signal layers M1 to M7 and the vias
@@ -133,11 +133,13 @@ rev5-layout:
 	$(REV5_MAKE) do-gds
 	cp $(REV5_RESULTS)/6_final.gds $(REV5_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory rev5-def
-	$(MAKE) --no-print-directory rev5-xor
 
-# Cells, the power grid and every net outside the change, from the two
-# revisions' DEF. A neighbour whose wire the router moved within 3 um of a
-# cell of the change, with its pins unchanged, is listed and allowed.
+# Cells, the power grid, every net outside the change and the layers of the
+# change, from the two revisions' DEF. A neighbour whose wire the router moved
+# within 3 um of a cell of the change, with its pins unchanged, is listed and
+# allowed. The stage stops here on a layer that the plan keeps, and the GDS
+# XOR of the project's checks then covers every layer.
+REV5_TOP_LAYER ?= 7
 REV5_DEF_AFTER ?= $(REV5_FINAL)/$(TOP).def
 REV5_DEF_RPT   ?= $(REV5_FINAL)/def_compare.rpt
 
@@ -145,7 +147,7 @@ REV5_DEF_RPT   ?= $(REV5_FINAL)/def_compare.rpt
 
 rev5-def:
 	$(PYTHON) checks/def_compare.py --before $(REV4_FINAL)/$(TOP).def --after $(REV5_DEF_AFTER) \
-	    --touched $(REV5_FINAL)/touched_nets.txt --report $(REV5_DEF_RPT)
+	    --touched $(REV5_FINAL)/touched_nets.txt --top-layer $(REV5_TOP_LAYER) --report $(REV5_DEF_RPT)
 
 # A copy of revision 5's DEF with a cell moved, a grid stripe and a wire of a
 # far clock net taken out, and an unused spare input off its tie must fail.
@@ -273,14 +275,14 @@ rev5-xor-bad:
 
 .PHONY: rev5-checks
 
-# After revision 5's sign-off run has written the parasitics. The XOR of the
-# two revisions' GDS runs in the ECO stage itself.
+# After revision 5's sign-off run has written the parasitics
 rev5-checks: rev5-src
 	@status=0; \
 	$(MAKE) --no-print-directory rev5-lanes || status=1; \
 	$(MAKE) --no-print-directory rev5-equiv || status=1; \
 	$(MAKE) --no-print-directory rev5-equiv-rev4 || status=1; \
 	$(MAKE) --no-print-directory rev5-equiv-rev4-all || status=1; \
+	$(MAKE) --no-print-directory rev5-xor || status=1; \
 	$(MAKE) --no-print-directory rev5-xor-bad || status=1; \
 	$(MAKE) --no-print-directory rev5-def-bad || status=1; \
 	$(MAKE) --no-print-directory rev5-plan-bad || status=1; \
@@ -306,3 +308,10 @@ rev5-checks: rev5-src
 
 views-rev5:
 	$(call views_build,rev5,$(REV5_FINAL),$(CURDIR)/constraints/late_change.sdc)
+
+# Revision 5 against revision 4, once both views folders exist: the LEF pins
+# and the SDC must be the same, and every pin keeps its arcs.
+.PHONY: views-diff-rev5
+
+views-diff-rev5:
+	$(PYTHON) flow/views_diff.py $(VIEWS_DIR)/rev4 $(VIEWS_DIR)/rev5
