@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--touched", required=True, help="file whose first word on each line is a net that may change")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--top-layer", type=int, default=0,
+                        help="highest metal that a net of the change may use, 0 for any")
     parser.add_argument("--near-um", type=float, default=3.0,
                         help="how close to a cell of the change a neighbour's wire may move")
     options = parser.parse_args()
@@ -143,6 +145,21 @@ def main():
                     return False
         return True
 
+    # Layers of the change: the metal of each wire and the upper metal of
+    # each via
+    top_used = 0
+    for name in touched:
+        text = nets_after.get(name)
+        if text is None:
+            continue
+        routing = net_parts(text)[1]
+        for layer in re.findall(r"(?:ROUTED|NEW) M(\d+)", routing):
+            top_used = max(top_used, int(layer))
+        for lower, upper in re.findall(r"\b[Vv][Ii][Aa](\d)_?(\d)", routing):
+            top_used = max(top_used, int(upper))
+    if options.top_layer and top_used > options.top_layer:
+        faults.append(f"the change reaches M{top_used}, above M{options.top_layer}")
+
     # Signal nets outside the change, and pins that lost their net
     untouched_differ = 0
     moved_beside = []
@@ -193,6 +210,7 @@ def main():
         f"{'other nets moved beside the change':36s} {len(moved_beside):9d}",
         f"{'other nets that differ':36s} {untouched_differ:9d}",
         f"{'pins left without a net':36s} {len(lost):9d}",
+        f"{'highest metal of the change':36s} {'M' + str(top_used):>9s}",
         "",
     ]
     lines += [f"moved within {options.near_um} um of a cell of the change, same pins: {name}" for name in moved_beside]
