@@ -65,3 +65,19 @@ tempest_fbuf_rev4,setup_slack_ns,0.004941
 tempest_fbuf_rev4,synth_cells,68528
 tempest_fbuf_rev4,timed_endpoints,88502
 tempest_fbuf_rev4,wire_length_um,949952
+tempest_fbuf_rev5,bench_fill_latency_cycles,5
+tempest_fbuf_rev5,bench_lane_edges_per_kcycle,888
+tempest_fbuf_rev5,bench_read_latency_cycles,4
+tempest_fbuf_rev5,cell_area_um2,14436.4
+tempest_fbuf_rev5,core_area_um2,93259.7
+tempest_fbuf_rev5,die_area_um2,95939.7
+tempest_fbuf_rev5,excepted_endpoints,8
+tempest_fbuf_rev5,exceptions,7
+tempest_fbuf_rev5,hold_slack_ns,0.001203
+tempest_fbuf_rev5,max_delays_ns,2.127
+tempest_fbuf_rev5,period_ns,0.709
+tempest_fbuf_rev5,power_mw,228.35
+tempest_fbuf_rev5,setup_slack_ns,0.002221
+tempest_fbuf_rev5,synth_cells,66827
+tempest_fbuf_rev5,timed_endpoints,88502
+tempest_fbuf_rev5,wire_length_um,950496
