@@ -1216,8 +1216,7 @@ revision 4's scan shift simulation runs through every chain.
 
 Revision 5 is a stepping of revision 4 made in metal alone. The tile's boot
 sequence starts traffic without a register write, and its software must tell
-a metal stepping from the base one, so two register behaviours change and
-nothing else does at any port:
+a metal stepping from the base one, so two register behaviours change:
 
 - ``LANE_ENABLE`` resets to every built lane enabled (bits ``[LANES-1:0]`` all
   1) instead of 0. It is still reset only by ``axil_rst_n``, and written and
@@ -1252,6 +1251,7 @@ Patch                     Change
 ``fbuf_ref.patch``        The reference model's reset value and ``BLOCK_INFO``
 ``fbuf_tb.patch``         Reset cases of section 18.6 and the read of ``STEPPING``
 ``fbuf_regs_tb.patch``    The register slave's bench: reset value by ``LANES``, ``STEPPING``
+``lane_hold_tb.patch``    Revision 4's extra lane hold bench: ``LANE_ENABLE`` after reset, ``STEPPING``, a sixth list enabled again by ``axil_rst_n``
 ========================  =====================================================================
 
 18.2 Logic

@@ -294,7 +294,7 @@ rev5-checks: rev5-src
 	    TARGETS_FLOORPLAN_DEF=$(REV4_FLOW_OUT)/floorplan/$(TOP).def \
 	    TARGETS_PLACE_DEF=$(REV4_FLOW_OUT)/place/$(TOP).def \
 	    TARGETS_LOGS=$(REV4_FLOW_OUT)/work/logs/asap7/$(TOP)/base \
-	    TARGETS_SYNTH_CELLS=$(REV5_SYNTH_DIR)/cells.rpt \
+	    TARGETS_SYNTH_CELLS=$(REV4_SYNTH_DIR)/cells.rpt \
 	    TARGETS_START_UTILIZATION_PCT=$(REV4_START_UTILIZATION_PCT) \
 	    TARGETS_SPEF_SS=$(BUILD)/signoff/$(TOP)_rev5/parasitics/SS.spef \
 	    TARGETS_SPEF_FF=$(BUILD)/signoff/$(TOP)_rev5/parasitics/FF.spef || status=1; \

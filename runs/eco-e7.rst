@@ -61,26 +61,26 @@ kept it.
 2. Checks on E7's layout
 ========================
 
-The project's checks below ran on E7's layout.
+The project's checks below ran on E7's layout, each passing.
 
-==============================  ==========================================================  ========
-Check                           Result                                                      Verdict
-==============================  ==========================================================  ========
-DEF comparison                  0 cells added, removed, resized or moved; power nets equal; pass
-                                112,144 nets, 43 of the change, one neighbour moved beside
-                                the change (``clknet_leaf_51_clk``, 0.07 um); highest
+==============================  ================================================================
+Check                           Result
+==============================  ================================================================
+DEF comparison                  0 cells added, removed, resized or moved, power nets equal,
+                                112,144 nets of which 43 of the change, one neighbour moved
+                                beside the change (``clknet_leaf_51_clk``, 0.07 um), highest
                                 metal M7
-DEF comparison, bad copy        fails on a moved cell, a missing stripe, a far net's       pass
-                                missing wire and an unused spare input off its tie; fails
-                                with M5 as the highest metal
-GDS XOR                         43 layers; differences on M2 to M7 and V1 to V6 only        pass
-GDS XOR, bad copy               one cell moved by one site: kept layers differ             pass
-Plan, bad inputs                stops on no changed register, and on a planted fault       pass
-Netlist against patched RTL     equivalent, 10 s                                           pass
-Against revision 4, nine cut    equivalent, register by register in every mode             pass
-Against revision 4, none cut    not equivalent at exactly the nine next states             pass
-Same, eight expected            fails, as it must                                           pass
-==============================  ==========================================================  ========
+DEF comparison, bad copy        fails on a moved cell, a missing stripe, a far net's missing
+                                wire and an unused spare input off its tie, and with M5 as
+                                the highest metal
+GDS XOR                         43 layers, differences on M2 to M7 and V1 to V6 only
+GDS XOR, bad copy               fails on one cell moved by one site (kept layers differ)
+Plan, bad inputs                stops on no changed register and on a planted fault
+Netlist against patched RTL     equivalent, 10 s
+Against revision 4, nine cut    equivalent, register by register in every mode
+Against revision 4, none cut    not equivalent at exactly the nine next states
+Same, eight expected            fails, as it must
+==============================  ================================================================
 
 Run D1 is the sign-off command on E7's layout with ``--only
 lock,design,frozen,structure,equiv,placement,routing,slack,electrical,clocks,crossings,drc,lvs``
