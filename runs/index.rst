@@ -58,6 +58,12 @@ SO12   faef63f     sign-off (rev. 4)   106,991     +4.9      0            +2.0  
 SO13   faef63f     sign-off (rev. 1)   108,195     +5.3      0            +8.3      -         0      14,523   signoff-so12.rst
 SO14   faef63f     sign-off (rev. 2)   108,196     +3.5      0            +2.9      -         0      14,523   signoff-so12.rst
 SO15   faef63f     sign-off (rev. 3)   108,211     +3.5      0            +3.8      -         0      14,524   signoff-so12.rst
+E6     9669e07*    ECO (rev. 5, M5)    106,991     +0.2      0            +1.4      -         0      14,436   eco-e7.rst
+E7     9669e07     ECO (rev. 5)        106,991     +0.2      0            +1.4      -         0      14,436   eco-e7.rst
+E8     824fd52     ECO (rev. 5)        106,991     +0.2      0            +1.4      -         0      14,436   signoff-so16.rst
+SO16   824fd52     sign-off (rev. 4)   106,991     +4.9      0            +2.0      -         0      14,436   signoff-so16.rst
+SO17   824fd52     sign-off (rev. 5)   106,991     +2.2      0            +1.2      -         0      14,436   signoff-so16.rst
+E9     d33930c     ECO (E8's build)    106,991     +0.2      0            +1.4      -         0      14,436   signoff-so16.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -101,6 +107,14 @@ of revision 2, with E3's figures, and E5 its functional ECO of revision 3 on
 E4's layout. The hold figure of E4 and E5 is the ECO's own at FF in shift
 mode, timed with the 10 ps of uncertainty of revision 2.
 
+E6 and E7 are revision 5's ECO on a copy of release 2.0's build, E6 with the
+new wires held to M5, which its GDS XOR refused. E8 is the ECO inside release
+2.1's ``make signoff`` of a clean checkout of commit 824fd52, and SO16 and
+SO17 that run's sign-off runs of revisions 4 and 5. E9 is the ECO on the
+release sources on the same build, with E8's DEF byte for byte. The ECO rows
+give the ECO's own timing with the layout tool's extraction, and the hold of
+E6 to E9 is at FF in either mode.
+
 N3 to N8 are layouts of revision 4, with the flow's own timing, and SO11 the
 sign-off command's run on N5. Runs N1 to N8 are described in their record,
 with the ones not listed here. SO12 is the sign-off run of release 2.0,
@@ -126,4 +140,10 @@ B4     faef63f     release bar of revision 4 on SO12's build           pass     
 Q1     08e3ec0     revision 4's RTL against revision 3's, by units     pass     equiv-q1.rst
 Q2     08e3ec0     the same with one fault a unit, each must fail      pass     equiv-q1.rst
 M1     f29d232     revision 4's function checks with the extra bench   pass     bench-m1.rst
+D1     824fd52     sign-off checks on E7's layout, a subset            pass     eco-e7.rst
+R5S1   9669e07     spare reach of revision 4's layout                  -        eco-e7.rst
+V5     9669e07     views of revisions 4 and 5, compared                pass     eco-e7.rst
+M2     e2fced1     revision 5's function checks with the review bench  pass     signoff-so16.rst
+B5     d33930c     release bar of revision 4 on SO16's build           pass     signoff-so16.rst
+B6     d33930c     release bar of revision 5 on SO17's build           pass     signoff-so16.rst
 =====  ==========  ==================================================  =======  ==================
