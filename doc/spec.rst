@@ -1510,3 +1510,324 @@ The measurement is an estimate. The detour is a straight L of wire with
 grounded capacitance, both legs are driven by a BUFx2 where a unit's own gate
 may be weaker, and the slack is the setup slack at the D pin in the
 functional mode only. The lane rows include the lane port registers.
+
+
+19. Revision 6: area and clock recovery
+=======================================
+
+Revision 6 is a full-layer respin of revision 5 that takes back the cells and
+area that revision 4's layout added to its netlist, and designs the clock tree
+instead of leaving it to balance to its deepest branch. It keeps revision 5's
+function, ``STEPPING`` reading 1 included, its cycle timing at every port, its
+outline, pins and pin order, so that it drops into the tile unchanged. It is
+held to every limit of revisions 4 and 5 and to three goals of its own:
+standard-cell area at most 13,500 um2, at most 95,000 placed cells and
+workload power at most 225 mW (revision 5, run SO17: 14,436.4 um2, 106,991
+cells, 228.4 mW). The project's own targets hold as for revision 4 (section
+17), and the clock tree has two aims: a mean clock arrival at the core
+clock's registers of at most 300 ps at SS (revision 4: 346.2 ps, run SO12),
+and a bank clock advance within 50 +- 15 ps at SS in every lane (revision 4:
+32.7 to 92.8 ps).
+
+This section was written before revision 6's layout was committed. The
+trials that it cites (runs K1 to K10) were layouts up to placement or the
+clock tree on uncommitted settings, made to find the causes and judge the
+fixes; the run records give their settings.
+
+19.1 Where the area goes
+------------------------
+
+Revision 4's layout, which revision 5 keeps, was read against revision 4's
+synthesized netlist, cell by cell, with the kit's cell sizes
+(``flow/census_causes.py``, ``make rev4-census``, run U1 on the layout of
+release 2.1). A cell that synthesis did not write is an added cell; its kind
+comes from its name, and its region from its place: the north band above the
+bank rows, the bank rows with the lane channels between the bank columns, and
+the south band below them.
+
+=================  ================  ================  ================  ================
+Added cells        North band        Bank rows         South band        All
+=================  ================  ================  ================  ================
+Timing repair      11,690 / 806.7    11,731 / 925.8    7,159 / 490.2     30,580 / 2,222.6
+Hold               3,865 / 339.3     1,062 / 89.1      1,264 / 105.3     6,191 / 533.7
+Scan enable        753 / 120.9       224 / 34.7        1,364 / 219.3     2,341 / 374.9
+Clock tree         419 / 88.4        160 / 39.0        447 / 159.8       1,026 / 287.2
+Port buffers       640 / 47.3        26 / 2.1          821 / 60.8        1,487 / 110.2
+Spare cells        72 / 6.6          0                 176 / 16.0        248 / 22.6
+Ties               318 / 13.9        0                 22 / 1.0          340 / 14.9
+All                17,757 / 1,423.0  13,203 / 1,090.7  11,253 / 1,052.4  42,213 / 3,566.1
+=================  ================  ================  ================  ================
+
+Cells / um2. Synthesis wrote 68,528 standard cells of 9,462.4 um2; 3,750 of
+them were removed by the layout. Of the kept ones, 19,177 flip-flops became
+scan flip-flops (+1,484.2 um2) and 20,493 cells were resized or given another
+threshold voltage (+171.4 um2). The layout holds 106,991 cells of 14,436.4
+um2.
+
+Each repair and hold buffer was traced back through the added buffers to the
+net's root driver and forward to its sinks, and a root in logic was traced
+further back to the registers, macros or ports in its fan-in. The causes
+follow, with the largest figures of the census.
+
+Timing-driven placement kept its own repair.
+   Global placement buffered and sized the netlist twice while it ran, at an
+   overflow of about 0.38 and 0.2, and kept both: 2,957 um2 (+22.4%), with
+   30,858 buffers for timing and 3,368 for slew, before a cell was legal. Setup repair on the legal
+   placement then took 11,874 buffers out and put 5,571 in. Of the layout's
+   27,085 ``rebuffer`` cells, which are 1,886 um2 of the 2,223 um2 of timing
+   repair, most are from placement.
+
+The lane scoreboards spread over the north band.
+   Each lane's scoreboard holds 256 done bits and a 256-bit one-hot head,
+   and reduces them over all slots in every cycle. The placer drew all eight to the fill path in the middle of
+   the north band, where lane 3's spread from x = 100 to 303 um. The nets
+   that start at the done bits took 5,522 repair buffers (317.8 um2, 5,119 of
+   them in the north band) and those of the head 2,044 (133.6 um2): 7,566
+   buffers and 451 um2, the largest single cause.
+
+The bank read select and the list entries.
+   The lanes' bank record (which bank a read took) selects the read data of
+   four banks in the lane channels: 2,340 buffers, 159.6 um2, all in the bank
+   rows. The list entries' read to the lane's list outputs: 1,960 buffers,
+   102.4 um2, in the south band. The lane read data, skid and read pointers
+   add 1,619 buffers, 129.1 um2.
+
+The splitter's list fan-out, the fill bus and the resets.
+   The splitter's list registers each drive the 256 list entries of the eight
+   lanes across the south band: 1,043 buffers, 88.8 um2. The fill path's
+   line registers drive the 32 banks' write data, address and write enables
+   and the scoreboards: 1,159 cells, 99.4 um2, mostly in the north band. The
+   core reset registers' die-wide fan-out: 548 buffers, 48.8 um2.
+
+Hold on the AXI4 read inputs.
+   The AXI4 read data, identifier and response are captured by the fill
+   path's beat registers in the north band, whose clock arrives at or after
+   the mean (377 ps against 371 ps in the layout's own timing), from ports
+   with a minimum input delay of 0 at the mean arrival. With the 10 ps of hold
+   uncertainty and the repair's 7 ps margin, each needed about six buffers:
+   2,911 hold buffers, 262.7 um2. The free-running request inputs ``fr_*`` to
+   the intake: 671, 53.5 um2. The lane inputs: 548, 45.3 um2. Register to
+   register inside the lanes: 1,415, 118.9 um2. Every hold buffer was an LVT
+   BUFx2 or BUFx4, since the platform bars every ``*xp*`` cell and with them
+   the kit's hold cells HB1xp67 to HB4xp67.
+
+The scan enable tree.
+   scan_en is constant in use and has the 4 ns shift period, but its tree
+   gave each leaf buffer 16 loads: 1,199 leaves, and 960 repeaters that repair
+   put between the levels, 2,341 cells and 374.9 um2.
+
+The clock tree's depth and its share of the OCV.
+   The tree builder balances every branch against the deepest one. The
+   deepest was the list entries': a clock port on the west edge, three levels
+   to the lane gate (173 ps), four levels of the lane tree, the entry gate and
+   a BUFx24 that the builder put below each of the 256 entry gates (112 um2)
+   for its 34 flops: 376 ps. Every other register, ungated ones included,
+   was padded to meet it, some by chains of buffers of fanout 1. The mean
+   arrival was 346.2 ps at SS in sign-off (SO12). With the 5% late and early
+   derates on both clock paths, a path between two registers whose clocks
+   part at the root loses about a tenth of that depth, 30 to 35 ps of the
+   709 ps period, which setup repair pays for in buffers and sizes.
+
+Placement density.
+   Placement aimed at a density of 0.55 in a core that the cells filled to
+   30%, so the logic spread further than it needed to: at 0.70 the cells
+   after placement and repair came to 13,406 um2 against 13,553 (run K2).
+
+19.2 Fixes
+----------
+
+Each fix below acts on its cause. No limit, margin or repair target of
+revision 4 is eased: setup repair still aims 10 ps past zero, hold repair 7
+ps past the 10 ps uncertainty, and the 120 ps transition limit holds on
+every data net. The trial layouts (runs K1 to K16) were made on revision 6's
+netlist and outline, and the savings below are each trial against revision
+4 at the same stage (its placement: 99,113 cells, 13,553 um2; after its
+tree: 4,166 hold buffers, 347 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 18 20
+
+   * - Cause
+     - Fix, and the paths it changes
+     - Saving in the trials
+     - Cost
+   * - Placement's own repair kept; density 0.55
+     - Placement weights nets by timing but keeps no buffer or size of its
+       own (``GPL_KEEP_OVERFLOW`` 0), at a density of 0.70, so that
+       repair_design and repair_timing buffer and size every path on the
+       placement that stays. All paths; most of all the scoreboards'
+       reductions, whose repair after placement fell from 7,566 buffers to
+       2,703 (K8)
+     - 7,900 cells, 370 um2 after placement (K3, the scan enable tree left
+       out)
+     - Worst slack after placement and its repair -1.4 ps (K3) against +9.1
+       ps
+   * - Scan enable tree
+     - 32 loads a leaf buffer (BUFx4f) and 12 a buffer above
+       (``SCAN_EN_LEVELS``, ``flow/rev6/scan_enable.tcl``). The scan_en
+       paths only
+     - 1,170 cells, 218 um2 (K5)
+     - A slower scan_en edge, within the 120 ps limit
+   * - Hold cells barred by the platform
+     - The kit's LVT hold cells HB1xp67 to HB4xp67 are freed for repair
+       (``REPAIR_HOLD_CELLS``, ``flow/rev6/repair_cells.tcl``): 1.7 times a
+       buffer's delay at FF for the same area, scaling from FF to SS as the
+       buffers do. Every path that needs hold delay, the AXI4 read inputs
+       first
+     - 2,200 cells, 180 um2 after the tree (K5)
+     - None on setup for the same hold delay
+   * - Hold repair on estimated wires
+     - After the global route stage's repair, each hold cell is taken out or
+       set one size smaller while every register behind it keeps 5 ps above
+       the repair's margin at both corners (``flow/rev6/hold_recovery.tcl``).
+       In K14 the AXI4 read inputs held 37 ps of hold slack at FF at the
+       median after routing and the request inputs 46 ps, against 7 ps
+       asked
+     - 1,640 of 4,851 hold cells, 128 um2 (K15)
+     - Hold slack after routing nearer the aim: the closure stage's delay
+       cells mend what routing takes
+   * - Hold cells ahead of port buffers
+     - The nets of input ports that meet a buffer are kept from repair once
+       the tree is built (``flow/rev6/cts_post.tcl``), so that hold cells
+       stand behind the port buffer. In K14 the tree stage put them on 70
+       ports' nets, and the closure stage then put a buffer in front of each,
+       which cost the lane inputs 20 ps of setup
+     - Setup at SS after closure -16.6 ps (K14) to +3.8 ps (K15)
+     - -
+   * - Bank taps far from the banks
+     - Each lane's bank tap stands at the middle of its four bank clock pins
+       instead of at the tree buffer that feeds it. Slew at the bank gates
+     - Slew up to 139 ps at the upper row's gates in K15
+     - A longer wire into the tap
+   * - No spare groups in the channels and the north band's gap
+     - Section 19.4
+     - -
+     - 324 cells, 28 um2 more
+
+Trials that were dropped, with their figures:
+
+- Placement's repair kept only below an overflow of 0.2 (K1): 2,254 fewer
+  buffers, but a worst slack of -31.7 ps after repair.
+- Placement without timing (K4): -107 ps after repair.
+- A density of 0.80 (K7): the same area as 0.70 after placement, and 736
+  ends missed after the tree against 601.
+- A placement region for each lane's scoreboard over its own bank columns
+  in the north band (K9): the scoreboards' repair after placement rose from
+  2,703 buffers and 190 um2 (K8) to 7,029 and 445, since the scoreboards'
+  loads in the lane channels and the fill path's set signals then lay
+  farther away.
+- The port gates' tap search over 250 um with 8 buffers tried (K14, K15):
+  the descriptor queue's clock came 43 ps after the aim instead of 70, over
+  an unbuffered wire that left 113 ps of slew at the gates. Revision 4's
+  search (120 um, 5 buffers) stays.
+
+No RTL change is made. The fill bus fan-out, the bank read select, the list
+entries' read, the splitter's list fan-out and the resets keep their
+structure: once placement keeps no repair of its own, their repair is what
+the legal placement needs, and a register copy or a split would add
+flip-flops of 0.36 um2 each against buffers of 0.07 um2. One structural
+change was tried and not taken: the scoreboard's 256-bit one-hot head,
+which always equals a decode of the head pointer, held as that decode
+instead of in 256 flip-flops a lane (about 550 um2 less in all). The
+equivalence checker gave no answer on the scoreboard in 8 minutes from
+reset, since it must find that invariant, and the decode puts three gates
+on the block's worst path, from the scoreboard to the lane's window; the
+change stays open for a later revision. Since the RTL is revision 5's,
+revision 6's synthesized netlist is proved equal to revision 5's (section
+19.5).
+
+19.3 Clock tree
+---------------
+
+Revision 6 keeps revision 4's tree (sections 11 and 17.3): the bank gates
+and the register file port gates are taken off the clock nets while the tree
+is built, every clock gate takes its LVT size, the tree builder builds the
+core and lane trees with no skew on purpose, the bank gates hang on a tap at
+the lane tree net that brings the bank clock pins 50 ps ahead of the lane's
+flops, the port gates on the ungated tree 40 ps ahead of its flops, and
+leaves of the ungated tree more than 20 ps ahead of the mean get a delay
+buffer. The bank taps stand at the middle of their banks (section 19.2).
+
+The list entry gates stay sinks of the lane trees, with the BUFx24 that the
+tree builder puts below each. Their branch is the deepest, and the tree
+builder balances the other registers to it. Five trials took the entry gates
+off the tree while it was built and hung them afterwards. Without them, the
+lane trees came 37 ps shallower: the ungated flops at 338.1 ps after the
+tree against 375.2 ps (K10 against K6, the layout tool's estimate at SS).
+But no node of the shallower trees near the entries, which stand in the
+south band a lane's height from their lane gate, came early enough to clock
+the entry flops with the others:
+
+=====  ==================================================================  =======================================
+Run    Entry gates hung                                                    Entry flops against the lane's others
+=====  ==================================================================  =======================================
+K9     Each alone on the nearest tree buffer within 40 um, driving its     +131 ps at the median, +164 ps at most
+       flops without a buffer (ICGx5)
+K10    One tap buffer a lane, on the lane tree net nearest the aim          -9 to +114 ps
+       (ICGx5, no buffer below)
+K11    One tap a lane at the gates' middle, within 80 um (ICGx5)            +25 to +149 ps, 72 to 81 ps of slew
+K12    As K11, each gate keeping its BUFx24, within 120 um                  -6 to +110 ps
+K13    Each gate alone with its BUFx24, within 100 um, 5 buffers tried      +44 to +138 ps, +85 ps at the median
+=====  ==================================================================  =======================================
+
+Entries that late would break the lanes' own paths and cost the hold and
+setup repair that the tree was to save, so the structure stays. The mean
+arrival aim of 300 ps is therefore not expected: revision 6's mean arrival
+moves only with the denser placement and the shorter repair chains (section
+19.8). A tree that meets it needs the lane gates nearer their entries, for
+example a gate for each half of a lane, which the RTL does not have.
+
+Scan shift holds ``scan_en`` and ``test_mode`` at 1, so every gate passes
+every edge, as in revision 4.
+
+19.4 Spare cells
+----------------
+
+Revision 4's 31 groups on the 30 by 26 um grid stay. Revision 6 adds 36:
+four in each lane channel between the bank columns, one over each half of
+each bank row, centred in the channel 1 um or more from the banks
+(``SPARE_CHANNEL_GROUPS``), and four in the north band's gap at (146, 226),
+(176, 236), (200, 236) and (214, 262) um, between and beside the tag table's
+register files (``SPARE_EXTRA_POINTS``). That is 67 groups and 603 cells,
+52.0 um2, counted in the cell area goal (``flow/rev6/spares.tcl``). The
+channel groups stand among the lanes' registers and the splitter's list
+loads, which the reach table of section 18.8 found unserved at their 10th
+percentile slack, and the north groups beside the middle of the fill path.
+The reach table is measured again on revision 6 (section 19.8).
+
+19.5 Function and equality
+--------------------------
+
+Revision 6's sources are revision 5's patched copy with no patch (``make
+rev6-src``), so its function is revision 5's and ``STEPPING`` reads 1.
+Synthesis of those sources with the same script gives revision 5's netlist
+byte for byte, and the equivalence checker proves the two synthesized
+netlists equal, registers paired by name in every mode (``make
+rev6-equiv-rev5``); the same check on a copy with two registers' next states
+swapped fails (``make rev6-equiv-rev5-bad``). Revision 6's final netlist is
+proved equal to its RTL as every revision's is (``make rev6-equiv``).
+Revision 6 is judged on revision 5's bench, model, plusargs and workload, and
+on revision 5's copy of the lane hold bench, all unchanged.
+
+19.6 Goals and aims
+-------------------
+
+The goals are the sign-off command's, the aims and targets the project's.
+
+=================================  ================  ================  =====================================
+Figure                             Revision 5        Revision 6        Measured by
+=================================  ================  ================  =====================================
+Standard-cell area                 14,436.4 um2      13,500 max        Sign-off, goal
+Placed cells                       106,991           95,000 max        Sign-off, goal
+Workload power                     228.4 mW          225 mW max        Sign-off, goal
+Mean clock arrival at SS           346.2 ps          300 ps aim        Sign-off, clocks
+Bank clock advance at SS           32.7 to 92.8 ps   35 to 65 ps aim   Clock report of the layout
+SLVT share of cells                21.5%             32% max           Targets check
+Hold buffers' share of area        3.7%              7% max            Targets check
+=================================  ================  ================  =====================================
+
+The trials came to 97,272 cells and 13,813.6 um2 on the routed layout (K15),
+2.4% and 2.3% over the first two goals. A goal that three different,
+well-founded attempts miss is listed as pending under ``tempest_fbuf_rev6``
+with its best figure and what limits it.
