@@ -29,6 +29,7 @@ all: route
 -include eco/rev3.mk
 -include eco/rev4.mk
 -include eco/rev5.mk
+-include eco/rev6.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -41,6 +42,25 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/$(TOP).def
 
+# Release 3.0: revision 6, laid out afresh on revision 5's outline and pins,
+# then the sign-off command on its configuration and the project's own checks
+# on its layout, which read the parasitics of that sign-off run. Revision 6
+# takes its pins from revision 5's final layout, so revisions 1 to 5 are built
+# first. The run has its own log, and the target fails if the sign-off run or
+# any check fails.
+SIGNOFF_ARGS ?= --record
+SIGNOFF_JOBS ?= 7
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+signoff: final eco rev3 rev4 rev5 rev6
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	status=0; \
+	signoff run $(REV6_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP)_rev6.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP)_rev6.log; \
+	$(MAKE) --no-print-directory rev6-checks || status=1; \
+	exit $$status
+
 # Release 2.1: revision 4 to GDS and, from its routed database, revision 5 by
 # the metal-only ECO, then the sign-off command on both configurations and the
 # project's own checks on both layouts, which read the parasitics of those
@@ -49,12 +69,9 @@ early: place
 # built first. Two sign-off runs side by side would not fit in memory, so
 # revision 5's runs while revision 4's checks do. Each run has its own log,
 # and the target fails if a sign-off run or any check fails.
-SIGNOFF_ARGS ?= --record
-SIGNOFF_JOBS ?= 7
-ECO_CONFIG   := signoff/$(TOP)_eco.toml
-SIGNOFF_LOGS := $(BUILD)/signoff-logs
+.PHONY: signoff-2.1
 
-signoff: final eco rev3 rev4 rev5
+signoff-2.1: final eco rev3 rev4 rev5
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
 	signoff run $(REV4_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP)_rev4.log 2>&1 || status=1; \

@@ -44,6 +44,7 @@ step rev4-equiv-rev3-bad make rev4-equiv-rev3-bad
 step rev4-xcheck make sim-xcheck SIM_DESIGN=build/rev4/design.json SIM_DIR=build/rev4/tb
 step rev5-function bash -c "make rev5-src && signoff run signoff/tempest_fbuf_rev5.toml --only lock,design,bench"
 step rev5-lanes make rev5-lanes
+step rev6-function bash -c "make rev6-src && signoff run signoff/tempest_fbuf_rev6.toml --only lock,design,bench"
 
 # ------------------------------------------------------------------------------
 # Implementation at full size
@@ -86,6 +87,16 @@ step rev5-equiv-rev4 make rev5-equiv-rev4
 step rev5-equiv-rev4-all make rev5-equiv-rev4-all
 step rev5-plan-bad make rev5-plan-bad
 step rev5-def-bad make rev5-def-bad
+
+# ------------------------------------------------------------------------------
+# Revision 6, laid out afresh on revision 5's outline and pins
+# ------------------------------------------------------------------------------
+
+step rev6-equiv-rev5 make rev6-equiv-rev5
+step rev6-equiv-rev5-bad make rev6-equiv-rev5-bad
+step rev6 make rev6
+step rev6-equiv make rev6-equiv
+step rev6-scanshift make scanshift SCANSHIFT_NETLIST=build/rev6/flow/final/tempest_fbuf.v SCANSHIFT_DIR=build/checks/scan_rev6
 
 echo
 if [ "$failed" -ne 0 ]; then
