@@ -1695,11 +1695,14 @@ tree: 4,166 hold buffers, 347 um2).
        which cost the lane inputs 20 ps of setup
      - Setup at SS after closure -16.6 ps (K14) to +3.8 ps (K15)
      - -
-   * - Bank taps far from the banks
-     - Each lane's bank tap stands at the middle of its four bank clock pins
-       instead of at the tree buffer that feeds it. Slew at the bank gates
-     - Slew up to 139 ps at the upper row's gates in K15
-     - A longer wire into the tap
+   * - Queue register file clock late
+     - The port gates' tap search looks 250 um far and tries 8 buffers
+       (``PORT_TAP_RADIUS``, ``PORT_TAP_TRIALS``). The descriptor queue's
+       read path to the splitter, the block's longest, and its read enable
+     - The queue's clock pins 43 ps after the aim instead of 70 ps (K14
+       against K6)
+     - An unbuffered clock wire to the north-west corner, 113 ps of slew at
+       the queue's gates at SS (K15)
    * - No spare groups in the channels and the north band's gap
      - Section 19.4
      - -
@@ -1717,10 +1720,11 @@ Trials that were dropped, with their figures:
   2,703 buffers and 190 um2 (K8) to 7,029 and 445, since the scoreboards'
   loads in the lane channels and the fill path's set signals then lay
   farther away.
-- The port gates' tap search over 250 um with 8 buffers tried (K14, K15):
-  the descriptor queue's clock came 43 ps after the aim instead of 70, over
-  an unbuffered wire that left 113 ps of slew at the gates. Revision 4's
-  search (120 um, 5 buffers) stays.
+- Each lane's bank tap at the middle of its four bank clock pins instead of
+  at the tree buffer that feeds it (K16), for the upper row's gates, which
+  had up to 139 ps of slew at SS in K15: the long wire into the tap loaded
+  the lane gates' outputs, the lanes' flops came 30 ps later, and the bank
+  advance spread to 42 to 90 ps. Revision 4's place stays.
 
 No RTL change is made. The fill bus fan-out, the bank read select, the list
 entries' read, the splitter's list fan-out and the resets keep their
@@ -1747,7 +1751,7 @@ core and lane trees with no skew on purpose, the bank gates hang on a tap at
 the lane tree net that brings the bank clock pins 50 ps ahead of the lane's
 flops, the port gates on the ungated tree 40 ps ahead of its flops, and
 leaves of the ungated tree more than 20 ps ahead of the mean get a delay
-buffer. The bank taps stand at the middle of their banks (section 19.2).
+buffer. The port gates' search is wider (section 19.2).
 
 The list entry gates stay sinks of the lane trees, with the BUFx24 that the
 tree builder puts below each. Their branch is the deepest, and the tree

@@ -1,0 +1,104 @@
+.. ----------------------------------------------------------------------------
+.. layout-k1.rst
+.. Runs K1 to K16: trial layouts of revision 6
+.. ----------------------------------------------------------------------------
+
+=================================================
+Runs K1 to K16: trial layouts of revision 6
+=================================================
+
+The trials were made to find what revision 4's layout spent its area on and
+to judge each fix at placement or after the clock tree, before revision 6's
+scripts were committed. Each ran revision 6's layout stages on revision 6's
+synthesized netlist (revision 5's, byte for byte) and revision 5's outline and
+pins, from a copy of the working tree with its own output folder, at 4 threads
+(8 for K10 to K16). Their settings are those of the committed scripts but for
+the change each row names, and each builds on the one it names. Figures are
+the layout tool's own, at SS for setup and FF for hold; cells and area are
+standard cells without taps and fill, counted on the stage's database. The
+census of revision 4 is run U1.
+
+Placement and repair
+====================
+
+Revision 4's placement held 99,113 cells and 13,553 um2, with a worst slack
+of +9.1 ps after its repair.
+
+=====  ======================================================  ==========  ========  ===============================================
+Run    Change                                                  Cells       um2       Result
+=====  ======================================================  ==========  ========  ===============================================
+K1     Revision 4's settings, placement repair kept below      -           -         23,322 buffers of placement against 25,576,
+       an overflow of 0.2                                                            worst slack -31.7 ps after repair: dropped
+K2     Density 0.70                                            97,104      13,406    147 um2 less
+K3     K2, placement keeps no repair, scan enable tree,        90,043      12,959    Worst slack -1.4 ps after repair: kept
+       hold cells freed
+K4     K3 with placement not timing-driven                     -           -         -107.3 ps after repair, 522 ends: dropped
+K7     K3 at density 0.80                                      -           12,965    -34.1 ps after repair: dropped
+K8     K6 with the spare groups and the port gates' search     -           12,973    Scoreboards' repair 2,703 buffers, 190 um2
+K9     K8 with a placement region for each scoreboard          -           13,413    Scoreboards' repair 7,029 buffers, 445 um2:
+                                                                                     dropped
+=====  ======================================================  ==========  ========  ===============================================
+
+The census of K8's placement (``flow/census_causes.py`` on its database
+written out as DEF and netlist) put the repair behind the scoreboards' done
+bits at 1,918 buffers and behind their heads at 785, against 5,522 and 2,044
+in revision 4's final layout.
+
+Clock tree
+==========
+
+=====  =================================================================  =======================================================
+Run    Change                                                             Result after the tree
+=====  =================================================================  =======================================================
+K5     K2 with the scan enable tree and the hold cells freed              Hold 1,996 cells, 166 um2, against revision 4's 4,166
+                                                                          and 347
+K6     K3 to the tree                                                     Ungated flops at 375.2 ps; the queue's clock 70.5 ps
+                                                                          after the aim; 601 ends miss, most from the queue's
+                                                                          read data to the splitter
+K7     K3 at density 0.80                                                 736 ends miss
+K9     Entry gates off the tree, each hung alone within 40 um, no         Entry flops +131 ps from the lane's others at the
+       buffer below (ICGx5)                                               median, +164 at most
+K10    Entry gates off the tree, one tap a lane on the net nearest the    Ungated flops at 338.1 ps; entry flops -9 to +114 ps
+       aim, no buffer below
+K11    K10 with the tap at the gates' middle, within 80 um                +25 to +149 ps, 72 to 81 ps of slew at the entry flops
+K12    K11 with each gate's BUFx24 kept, within 120 um                    -6 to +110 ps
+K13    Each gate alone with its BUFx24, within 100 um, 5 buffers tried    +44 to +138 ps, +85 ps at the median
+=====  =================================================================  =======================================================
+
+None of K9 to K13 clocked the entry flops with the rest of their lane, so
+the entry gates stay sinks of the lane trees (Tempest-FBUF Specification,
+section 19.3).
+
+Routed layouts
+==============
+
+=====  =====================================================  ======  =========  ======  ======  ====================================
+Run    Change                                                 Cells   um2        Setup   Hold    Note
+=====  =====================================================  ======  =========  ======  ======  ====================================
+K14    K8 without regions, to GDS                             99,175  13,882.2   -16.6   +4.6    The closure stage put a buffer in
+                                                                                                 front of 70 inputs, after the hold
+                                                                                                 cells that the tree stage had put
+                                                                                                 on their nets; -16.6 ps from +3.7
+K15    K14 with input port nets kept from repair and hold     97,272  13,813.6   +3.8    +5.6    Hold recovery took out 1,640 of
+       recovery after global routing                                                             4,851 hold cells, 128.4 um2
+K16    K15 with each bank tap at its banks' middle and the    97,717  13,840.9   +3.5    +1.0    Lane flops 30 ps later, bank advance
+       port gates' search of revision 4                                                          42.2 to 90.3 ps: dropped
+=====  =====================================================  ======  =========  ======  ======  ====================================
+
+In K14, the AXI4 read data inputs held 36.6 ps of hold slack at FF at the
+median after routing (22.3 ps at least), the request inputs ``fr_*`` 46 to
+47 ps, against 19.9 ps and about 21 ps after the tree stage. That excess is what
+K15's hold recovery takes back. A first run of K15 stopped in the closure
+stage, which could not buffer ``scan_in[11]``: placement had left that port
+with an inverter pair, and its net was then kept from repair too. Only nets
+that meet a buffer are kept since.
+
+K15's clock report gave a bank clock advance of 29.1 to 73.3 ps at SS by
+lane, and 139 ps of slew at SS at the upper row's bank gates of lane 0 (113
+ps at the queue's gates).
+
+What was not run
+================
+
+No trial went through the sign-off command. The trials' figures are the
+layout tool's; sign-off's are in the record of revision 6's release.
