@@ -472,3 +472,140 @@ the gate functions showed no fault. The twelve findings are listed below.
      - None needed. The equivalence run of ``make rev5-equiv`` and sign-off's
        rtl check compare the final netlist with the patched RTL itself.
      - ``make rev5-equiv``; sign-off's ``rtl`` check
+
+5. Revision 6 area and clock recovery
+=====================================
+
+The respin of revision 6 was reviewed against the requirements, Tempest-FBUF
+Interface and section 19 of the specification alone, as section 19 stood
+before its scoreboard change and its K16 result. The review worked a fill to
+the bank farthest from the fill registers, a lane read from the upper bank
+row to the south band, hold at FF on the AXI4 read and lane inputs after the
+hold recovery, scan shift with every gate open, each gated branch against the
+ungated tree at SS and FF, power-up and each reset with the gates closed, and
+a metal-only change to the splitter and to a lane port register from the new
+spare groups. The lane read, power-up and the resets showed no fault. The
+twelve findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The new spare groups stand in the lane channels and the north band,
+       while the splitter's list loads and the lane port registers stand in
+       the south band, so the loads that section 18.8 found unserved gain no
+       nearer group.
+     - medium
+     - None in the layout. Revision 4's grid keeps its 22 groups in the south
+       band, and section 18.8 found those loads unserved by their setup
+       slack (15 um to the nearest group, 20.7 ps of slack at the 10th
+       percentile for the port registers), not by distance, so a nearer group
+       would not serve them either. The reach table is measured again on
+       revision 6, and section 19.4 no longer claims the channel groups for
+       those loads.
+     - Reach table on revision 6 (section 19.8, ``make rev6-spare-reach``)
+   * - V2
+     - Moving each bank tap to the middle of its banks had no trial; its long
+       wire loads the lane tree and the advance is aimed at SS alone.
+     - medium
+     - The move was tried (K16): the lanes came 30 ps later and the advance
+       spread to 42 to 90 ps, so revision 4's tap place stays. The advance at
+       FF is reported beside SS in the clock report, and hold at FF at the
+       bank pins is judged by sign-off.
+     - Run K16; the clock report and sign-off timing of the release
+   * - V3
+     - The hold recovery rule names only the registers behind a cell, so a
+       cell before a macro pin or a gate enable would go whatever its slack;
+       removals may break the transition limit; removed cells leave nets
+       without route guides.
+     - medium
+     - The rule measures the worst early path through the cell to any
+       timing check behind it (macro pins, gate enables, outputs and scan
+       pins included) at both corners; the script's comment and section 19.2
+       now say so. A design repair follows the recovery for any net whose
+       driver now sees a larger load. The recovery runs inside the global
+       route stage, before its incremental route, so every changed net is
+       routed again.
+     - Sign-off slack and electrical checks of the release
+   * - V4
+     - After recovery, the closure stage must add hold delay on the lane
+       inputs, whose setup slack was +3.8 ps in K15, and no trial gave their
+       hold at FF.
+     - medium
+     - None in the plan. The recovery keeps 5 ps above the hold margin, so
+       the closure adds delay only where routing takes more; the lane inputs'
+       setup and hold window is reported from sign-off.
+     - Sign-off slack of the release; section 19.8's window of the lane inputs
+   * - V5
+     - If the layout timed the functional mode alone, recovery could take
+       delay off scan links (Q to SI), and nothing would put it back.
+     - medium
+     - Not a fault: the layout constraints leave ``scan_en`` and
+       ``test_mode`` free, so the scan links are timed in every layout stage,
+       and the recovery sees them. Section 19.2 says so.
+     - Sign-off slack in the shift mode; the scan shift simulation of the
+       release (``make scanshift`` on revision 6)
+   * - V6
+     - No trial ran the whole plan, its own savings summed missed the area
+       goal, and no trial measured power.
+     - medium
+     - The scoreboard change was taken as the third attempt (section 19.2),
+       and the release run is the whole plan, with power from sign-off.
+     - The release's sign-off run and run record
+   * - V7
+     - Section 19's opening says the tree is designed instead of balanced to
+       its deepest branch, while section 19.3 keeps that balance.
+     - low
+     - Opening corrected; the mean arrival aim is listed as not met, with the
+       entry gate trials as its cause.
+     - Document
+   * - V8
+     - The spare cell total (603) does not follow from the census's 248 and
+       the 324 added.
+     - low
+     - Not a fault: each group holds eight cells and a tie cell, and the
+       census counts revision 4's 31 group ties with the ties, so 31 groups
+       hold 279 cells and 67 hold 603. Section 19.4 says so.
+     - Document; the census of revision 6
+   * - V9
+     - The freed hold cells are not confined to hold repair, so setup and
+       slew repair may put slow cells on a path.
+     - low
+     - Kept, and said plainly: in K15 the design repair used 872 of them and
+       setup repair 1,160, where timing allowed, since they are the kit's
+       buffers too. Their delay is timed like any cell's, and no limit is
+       eased by it.
+     - Sign-off slack and DRC and LVS of the release
+   * - V10
+     - The proofs never reach revision 5's metal-stepped netlist, which is
+       what the tile holds.
+     - low
+     - Not a fault: revision 5's final netlist is proved equal to revision
+       5's RTL (its own sign-off and ``make rev5-equiv``), revision 6's RTL
+       equal to revision 5's (section 19.5), and revision 6's final netlist
+       equal to its RTL, so the chain is closed at every link.
+     - ``make rev6-equiv-rev5-rtl``, ``make rev6-equiv``, revision 5's
+       sign-off
+   * - V11
+     - Sections 19.7 and 19.8 are cited but absent, and the port gate aim
+       reads as 40 ps and as 70 ps.
+     - low
+     - Sections 19.7 (this review) and 19.8 (results) added; the aim is 40 ps
+       ahead of the mean, and 70 ps was how late the queue's clock came
+       after that aim.
+     - Document
+   * - V12
+     - Nothing aligns the ``axil_clk`` tree with ``clk`` while the core
+       clock's insertion delay changes.
+     - low
+     - Not a fault: the tree stage delays ``axil_clk`` at its root until its
+       mean arrival is within 10 ps of the core clock's (revision 4's
+       script, kept), and sign-off times the crossings both ways at both
+       corners.
+     - Sign-off slack and the clocks check of the release

@@ -1516,8 +1516,8 @@ functional mode only. The lane rows include the lane port registers.
 =======================================
 
 Revision 6 is a full-layer respin of revision 5 that takes back the cells and
-area that revision 4's layout added to its netlist, and designs the clock tree
-instead of leaving it to balance to its deepest branch. It keeps revision 5's
+area that revision 4's layout added to its netlist, and tries to shorten the
+clock tree that revision 4 balanced to its deepest branch. It keeps revision 5's
 function, ``STEPPING`` reading 1 included, its cycle timing at every port, its
 outline, pins and pin order, so that it drops into the tile unchanged. It is
 held to every limit of revisions 4 and 5 and to three goals of its own:
@@ -1674,16 +1674,20 @@ tree: 4,166 hold buffers, 347 um2).
        (``REPAIR_HOLD_CELLS``, ``flow/rev6/repair_cells.tcl``): 1.7 times a
        buffer's delay at FF for the same area, scaling from FF to SS as the
        buffers do. Every path that needs hold delay, the AXI4 read inputs
-       first
+       first. Design and setup repair take them too where timing allows (872
+       and 1,160 of them in K15), since they are buffers of the kit
      - 2,200 cells, 180 um2 after the tree (K5)
      - None on setup for the same hold delay
    * - Hold repair on estimated wires
      - After the global route stage's repair, each hold cell is taken out or
-       set one size smaller while every register behind it keeps 5 ps above
-       the repair's margin at both corners (``flow/rev6/hold_recovery.tcl``).
-       In K14 the AXI4 read inputs held 37 ps of hold slack at FF at the
-       median after routing and the request inputs 46 ps, against 7 ps
-       asked
+       set one size smaller while the worst early path through it, to any
+       timing check behind it (register data and scan pins, macro pins, gate
+       enables, outputs), keeps 5 ps above the repair's margin at both
+       corners, and a design repair then mends any net whose driver sees a
+       larger load (``flow/rev6/hold_recovery.tcl``). The layout constraints
+       leave ``scan_en`` free, so scan links count too. In K14 the AXI4 read
+       inputs held 37 ps of hold slack at FF at the median after routing and
+       the request inputs 46 ps, against 7 ps asked
      - 1,640 of 4,851 hold cells, 128 um2 (K15)
      - Hold slack after routing nearer the aim: the closure stage's delay
        cells mend what routing takes
@@ -1699,8 +1703,8 @@ tree: 4,166 hold buffers, 347 um2).
      - The port gates' tap search looks 250 um far and tries 8 buffers
        (``PORT_TAP_RADIUS``, ``PORT_TAP_TRIALS``). The descriptor queue's
        read path to the splitter, the block's longest, and its read enable
-     - The queue's clock pins 43 ps after the aim instead of 70 ps (K14
-       against K6)
+     - The queue's clock pins 43 ps after the aim of 40 ps ahead of the
+       mean, instead of 70 ps after it (K14 against K6)
      - An unbuffered clock wire to the north-west corner, 113 ps of slew at
        the queue's gates at SS (K15)
    * - No spare groups in the channels and the north band's gap
@@ -1797,12 +1801,15 @@ four in each lane channel between the bank columns, one over each half of
 each bank row, centred in the channel 1 um or more from the banks
 (``SPARE_CHANNEL_GROUPS``), and four in the north band's gap at (146, 226),
 (176, 236), (200, 236) and (214, 262) um, between and beside the tag table's
-register files (``SPARE_EXTRA_POINTS``). That is 67 groups and 603 cells,
-52.0 um2, counted in the cell area goal (``flow/rev6/spares.tcl``). The
-channel groups stand among the lanes' registers and the splitter's list
-loads, which the reach table of section 18.8 found unserved at their 10th
-percentile slack, and the north groups beside the middle of the fill path.
-The reach table is measured again on revision 6 (section 19.8).
+register files (``SPARE_EXTRA_POINTS``). Each group holds eight cells and a tie cell, so
+the 67 groups hold 603 cells, 52.0 um2, counted in the cell area goal
+(``flow/rev6/spares.tcl``); the census counts the tie cells with the ties.
+The channel groups stand among the lanes' bank-side registers, between the
+bank rows where revision 4 had none, and the north groups beside the middle
+of the fill path. The splitter's list loads and the lane port registers in
+the south band keep revision 4's 22 groups there: section 18.8 found them
+unserved by their setup slack, not by distance. The reach table is measured
+again on revision 6 (section 19.8).
 
 19.5 Function and equality
 --------------------------
@@ -1860,3 +1867,16 @@ The first two attempts came to 99,175 cells and 13,882.2 um2 (K14) and to
 the first two goals; the third takes the scoreboard change. A goal that
 three different, well-founded attempts miss is listed as pending under
 ``tempest_fbuf_rev6`` with its best figure and what limits it.
+
+19.7 Review
+-----------
+
+Section 19 was reviewed against the requirements and Tempest-FBUF Interface
+alone before its scoreboard change (Tempest-FBUF Design Review, section 5).
+The review's twelve findings changed the plan as follows: the hold recovery
+measures every timing check behind a cell, scan links included, and a design
+repair follows it (V3, V5); the bank tap move, already dropped after K16,
+stays dropped (V2); the third attempt at the goals, the scoreboard change,
+was taken (V6); and the text of sections 19 to 19.4 was corrected (V1, V7,
+V8, V11). The other findings need no change of the design, for the reasons
+given in the review's table.

@@ -9,9 +9,11 @@
 # median and the request inputs 46 ps, against the repair's aim of
 # HOLD_SLACK_MARGIN (Tempest-FBUF Specification, section 19.2). Here, after
 # the global route stage's own repair, each hold cell is taken out, or set to
-# the next smaller hold cell, while the hold slack at both corners of every
-# register behind it stays HOLD_RECOVERY_KEEP (ps) above the repair's margin,
-# the cell's own delay counted. The cells with the most hold slack behind them
+# the next smaller hold cell, while the worst early path through it, to any
+# timing check behind it (register data and scan pins, macro pins, clock gate
+# enables, outputs), keeps HOLD_RECOVERY_KEEP (ps) above the repair's margin
+# at both corners, the cell's own delay counted. The layout constraints leave
+# scan_en free, so scan shift paths count too. The cells with the most hold slack behind them
 # go first. Setup only gains. Defines hold_recovery, which the global route
 # stage calls after its repair (grt_pre.tcl).
 
