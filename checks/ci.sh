@@ -92,8 +92,8 @@ step rev5-def-bad make rev5-def-bad
 # Revision 6, laid out afresh on revision 5's outline and pins
 # ------------------------------------------------------------------------------
 
-step rev6-equiv-rev5-rtl make rev6-equiv-rev5-rtl
-step rev6-equiv-rev5-rtl-bad make rev6-equiv-rev5-rtl-bad
+step rev6-equiv-rev5 make rev6-equiv-rev5
+step rev6-equiv-rev5-bad make rev6-equiv-rev5-bad
 step rev6 make rev6
 step rev6-equiv make rev6-equiv
 step rev6-scanshift make scanshift SCANSHIFT_NETLIST=build/rev6/flow/final/tempest_fbuf.v SCANSHIFT_DIR=build/checks/scan_rev6

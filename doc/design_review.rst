@@ -515,9 +515,11 @@ twelve findings are listed below.
        wire loads the lane tree and the advance is aimed at SS alone.
      - medium
      - The move was tried (K16): the lanes came 30 ps later and the advance
-       spread to 42 to 90 ps, so revision 4's tap place stays. The advance at
-       FF is reported beside SS in the clock report, and hold at FF at the
-       bank pins is judged by sign-off.
+       spread to 42 to 90 ps, so revision 4's tap place stays, and each tap
+       drives its four gates through a repeater at their middle, the two
+       stages the finding proposes. The advance at FF is reported beside SS
+       in the clock report, and hold at FF at the bank pins is judged by
+       sign-off.
      - Run K16; the clock report and sign-off timing of the release
    * - V3
      - The hold recovery rule names only the registers behind a cell, so a
@@ -555,8 +557,9 @@ twelve findings are listed below.
      - No trial ran the whole plan, its own savings summed missed the area
        goal, and no trial measured power.
      - medium
-     - The scoreboard change was taken as the third attempt (section 19.2),
-       and the release run is the whole plan, with power from sign-off.
+     - The scoreboard change was made as the third attempt and not kept
+       (section 19.2); the release run is the whole plan, with power from
+       sign-off, and a goal it misses is listed as pending.
      - The release's sign-off run and run record
    * - V7
      - Section 19's opening says the tree is designed instead of balanced to

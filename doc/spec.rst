@@ -1730,18 +1730,27 @@ Trials that were dropped, with their figures:
   the lane gates' outputs, the lanes' flops came 30 ps later, and the bank
   advance spread to 42 to 90 ps. Revision 4's place stays.
 
-One cause is mended in the RTL. Each lane's scoreboard held its head twice:
-as a 9-bit pointer and as a 256-bit one-hot vector in flip-flops of its own,
-which always equalled the decode of the pointer (an assertion of the RTL
-checked it in every simulation). The one-hot head is now that decode, and
-its 256 flip-flops a lane go (``eco/rev6/fbuf_scoreboard.patch``). The
-scoreboard's ports keep their cycle timing, and the slots still decide their
-retire from the one-hot head, one decode further from the pointer. Synthesis
-of revision 6's RTL gives 63,398 cells and 2,048 flip-flops fewer than
-revision 5's 66,863 cells and 19,177 flip-flops, 747 um2 less area, and its
-estimate of the layout meets the 709 ps clock where revision 5's missed it
-by 60 ps on the scoreboard's own paths. The scoreboards' buffers (7,566 in
-revision 4, 4,218 in K14) lose the head's share.
+No RTL change is kept. The third attempt at the goals was one: each lane's
+scoreboard holds its head twice, as a 9-bit pointer and as a 256-bit
+one-hot vector in flip-flops of its own that always equals the decode of the
+pointer (an assertion of the RTL checks it in every simulation), and the
+attempt made the one-hot head that decode. Synthesis then gave 63,398 cells
+and 2,048 flip-flops fewer than revision 5's 66,863, and 747 um2 less area.
+The change was proved equal to revision 5's RTL at the ports: every other
+source file was the same, and a miter of the two scoreboards with the state
+relation asserted was proved by k-induction, after the equivalence checker
+gave no answer in 8 minutes from reset, and each step failed on a faulty
+copy. Routed, it met both area goals, with 94,907 cells and 12,941.6 um2,
+but missed setup by 36.0 ps at SS on the lane outputs of the visible line
+count, whose registers the placer now drew to the scoreboards in the north
+band (runs K17 and K18). And its mutant draw differs from revision 5's: two
+of its mutants in the scoreboard, a done bit stuck in the fourth term of a
+slot's retire and one bit of a run's shifted done vector, need the ring of
+256 slots to wrap with a run of four at one place, which the locked bench
+never does, so the design's own bench catches 25 of 30 (83.3%, against 85%
+at a release). An extra bench would catch them but does not count at a
+release, so the change is not taken in revision 6; a later revision with a
+bench of its own may take it.
 
 The fill bus fan-out, the bank read select, the list entries' read, the
 splitter's list fan-out and the resets keep their structure: once placement
@@ -1814,36 +1823,16 @@ again on revision 6 (section 19.8).
 19.5 Function and equality
 --------------------------
 
-Revision 6's sources are revision 5's patched copy with one patch, applied
-by ``make rev6-src`` into ``build/rev6/src``. Revision 5's bench, reference
-model, lane hold bench, plusargs and workload come with the copy unchanged,
-and revision 6 is judged on them.
-
-=========================  ==========================================================================================
-Patch                      Change
-=========================  ==========================================================================================
-``fbuf_scoreboard.patch``  The scoreboard's one-hot head decoded from its pointer, not held in flip-flops
-=========================  ==========================================================================================
-
-Revision 6's function is revision 5's, and ``STEPPING`` reads 1, since the
-register map does not change. Its RTL is proved equal to revision 5's at the
-block's ports in two steps (``make rev6-equiv-rev5-rtl``). First, every RTL
-file of the two copies but the scoreboard is the same byte for byte, so the
-lane and the block differ only in the scoreboard that they instantiate.
-Second, the two scoreboards are proved equal at their ports in every cycle
-after the lane's reset: a miter of the two, with each one's done bits and
-one-hot head on extra ports, asserts equal outputs, equal done bits and
-pointers, and revision 5's one-hot head equal to the decode of its pointer,
-and k-induction proves those assertions (``checks/scoreboard_equiv``). The
-equivalence checker, run on the two scoreboards from reset, gave no answer
-in 8 minutes, since it had to find that relation itself, so the open formal
-tools stand in for that step. Each step was seen to fail on a copy with a
-fault (``make rev6-equiv-rev5-rtl-bad``): a changed source file fails the
-first, and a scoreboard whose retire drops one term fails the second with a
-counterexample at its fourth cycle. Before the lane's reset neither
-scoreboard's state is defined, as in revision 5, whose assertions also
-start at the first reset. Revision 6's final netlist is proved equal to its
-RTL as every revision's is (``make rev6-equiv``).
+Revision 6's sources are revision 5's patched copy with no patch (``make
+rev6-src``), so its function is revision 5's and ``STEPPING`` reads 1.
+Synthesis of those sources with the same script gives revision 5's netlist
+byte for byte, and the equivalence checker proves the two synthesized
+netlists equal, registers paired by name in every mode (``make
+rev6-equiv-rev5``); the same check on a copy with two registers' next states
+swapped fails (``make rev6-equiv-rev5-bad``). Revision 6's final netlist is
+proved equal to its RTL as every revision's is (``make rev6-equiv``).
+Revision 6 is judged on revision 5's bench, model, plusargs and workload, and
+on revision 5's copy of the lane hold bench, all unchanged.
 
 19.6 Goals and aims
 -------------------
@@ -1862,11 +1851,12 @@ SLVT share of cells                21.5%             32% max           Targets c
 Hold buffers' share of area        3.7%              7% max            Targets check
 =================================  ================  ================  =====================================
 
-The first two attempts came to 99,175 cells and 13,882.2 um2 (K14) and to
-97,272 cells and 13,813.6 um2 (K15) on the routed layout, 2.4% and 2.3% over
-the first two goals; the third takes the scoreboard change. A goal that
-three different, well-founded attempts miss is listed as pending under
-``tempest_fbuf_rev6`` with its best figure and what limits it.
+Three attempts were made at the first two goals: the fixes of placement
+and repair (K14: 99,175 cells, 13,882.2 um2), with the hold fixes (K15:
+97,272 cells, 13,813.6 um2), and with the scoreboard change (K18: 94,907
+cells, 12,941.6 um2, not releasable). A goal that the release misses is
+listed as pending under ``tempest_fbuf_rev6`` with its figure and what
+limits it (section 19.8).
 
 19.7 Review
 -----------
@@ -1876,7 +1866,8 @@ alone before its scoreboard change (Tempest-FBUF Design Review, section 5).
 The review's twelve findings changed the plan as follows: the hold recovery
 measures every timing check behind a cell, scan links included, and a design
 repair follows it (V3, V5); the bank tap move, already dropped after K16,
-stays dropped (V2); the third attempt at the goals, the scoreboard change,
-was taken (V6); and the text of sections 19 to 19.4 was corrected (V1, V7,
-V8, V11). The other findings need no change of the design, for the reasons
+stays dropped, and each bank tap drives its gates through a repeater at
+their middle (V2); the third attempt at the goals, the scoreboard change,
+was made and not kept (V6); and the text of sections 19 to 19.4 was
+corrected (V1, V7, V8, V11). The other findings need no change of the design, for the reasons
 given in the review's table.

@@ -143,7 +143,7 @@ rev6-census:
 # Equivalence
 # ------------------------------------------------------------------------------
 
-.PHONY: rev6-equiv
+.PHONY: rev6-equiv rev6-equiv-rev5 rev6-equiv-rev5-bad
 
 # Revision 6's final netlist against its own RTL, with the hints of its
 # synthesis
@@ -151,27 +151,26 @@ rev6-equiv: rev6-synth
 	@env RTL_FILES="$(REV6_RTL)" $(MAKE) --no-print-directory equiv SYNTH_DIR=$(REV6_SYNTH_DIR) \
 	    EQUIV_NETLIST=$(REV6_FLOW_OUT)/final/$(TOP).v EQUIV_DIR=$(REV6_DIR)/equiv
 
-# Revision 6's RTL against revision 5's at the ports. Revision 6 changes one
-# module, the scoreboard, whose one-hot head becomes a decode of its pointer,
-# so the proof has two steps: every other source file of the two copies is
-# the same byte for byte, and the two scoreboards are proved equal at their
-# ports in every cycle after the lane's reset by a miter and k-induction
-# (checks/scoreboard_equiv), with the state relation that makes it inductive
-# asserted too. The equivalence checker gave no answer on the scoreboard from
-# reset in 8 minutes, so the open formal tools stand in for this step. Put
-# back in the lane, an equal scoreboard leaves the lane and the block equal.
-# The bad run changes one file of revision 6's copy for the first step and
-# drops a term of the scoreboard's retire for the second, and passes only if
-# both steps fail.
-.PHONY: rev6-equiv-rev5-rtl rev6-equiv-rev5-rtl-bad
+# Revision 6 has revision 5's RTL with no patch, so its synthesized netlist is
+# proved equal to revision 5's, registers paired by name in every mode. The bad
+# run gives two registers each other's next state in a copy of revision 6's
+# netlist and passes only if that copy is not equivalent.
+REV6_FAULT_SWAP := u_regs.lane_enable[0]$$_DFFE_PP_ u_regs.lane_enable[1]$$_DFFE_PP_
 
-rev6-equiv-rev5-rtl: rev6-src
-	bash checks/scoreboard_equiv/prove.sh $(REV5_SRC) $(REV6_SRC) $(REV6_DIR)/equiv_rev5_rtl
+rev6-equiv-rev5: rev6-synth rev5-synth
+	$(PYTHON) tools/equiv/outputs.py --golden $(REV5_SYNTH) --candidate $(REV6_SYNTH) \
+	    --work $(REV6_DIR)/equiv_rev5
 
-rev6-equiv-rev5-rtl-bad: rev6-src
-	@rm -rf $(REV6_DIR)/src_bad && cp -r $(REV6_SRC) $(REV6_DIR)/src_bad
-	@echo "// changed copy" >> $(REV6_DIR)/src_bad/rtl/fbuf_fill.sv
-	bash checks/scoreboard_equiv/prove.sh $(REV5_SRC) $(REV6_DIR)/src_bad $(REV6_DIR)/equiv_rev5_rtl_bad --bad
+rev6-equiv-rev5-bad: rev6-synth rev5-synth
+	@mkdir -p $(REV6_DIR)/equiv_rev5_bad_in
+	$(PYTHON) checks/netlist_fault.py --netlist $(REV6_SYNTH) --out $(REV6_DIR)/equiv_rev5_bad_in/$(TOP).v \
+	    --swap $(foreach register,$(REV6_FAULT_SWAP),'$(register)')
+	@if $(PYTHON) tools/equiv/outputs.py --golden $(REV5_SYNTH) --candidate $(REV6_DIR)/equiv_rev5_bad_in/$(TOP).v \
+	        --work $(REV6_DIR)/equiv_rev5_bad; then \
+	    echo "FAIL  the faulty copy of revision 6's netlist was proved equal to revision 5's"; exit 1; \
+	else \
+	    echo "PASS  the faulty copy of revision 6's netlist is not equal to revision 5's"; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Spare reach of revision 6
@@ -199,8 +198,8 @@ rev6-spare-reach:
 rev6-checks: rev6-src
 	@status=0; \
 	$(MAKE) --no-print-directory rev6-equiv || status=1; \
-	$(MAKE) --no-print-directory rev6-equiv-rev5-rtl || status=1; \
-	$(MAKE) --no-print-directory rev6-equiv-rev5-rtl-bad || status=1; \
+	$(MAKE) --no-print-directory rev6-equiv-rev5 || status=1; \
+	$(MAKE) --no-print-directory rev6-equiv-rev5-bad || status=1; \
 	$(MAKE) --no-print-directory sim-xcheck SIM_DESIGN=$(REV6_DESIGN) SIM_DIR=$(REV6_DIR)/tb || status=1; \
 	$(MAKE) --no-print-directory placecheck PLACECHECK_DEF=$(REV6_FLOW_OUT)/place/$(TOP).def \
 	    PLACECHECK_ENV="PLACECHECK_NETLIST=$(REV6_SYNTH) PLACECHECK_CONFIG=$(REV6_FLOW_CONFIG) PLACECHECK_START_PCT=$(REV4_START_UTILIZATION_PCT)" \

@@ -140,6 +140,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export CTS_LANE_GATE          = ICGx3_ASAP7_75t_L
 export CTS_BANK_TAP           = BUFx24_ASAP7_75t_L
+export CTS_BANK_REPEATER      = BUFx12f_ASAP7_75t_L
 
 # Revision 4's clock gates, set to LVT in the layout as the lane gates are, so
 # that they scale between corners as the tree's buffers do. Each macro port's

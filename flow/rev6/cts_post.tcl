@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # cts_post.tcl
 # Revision 6: revision 4's bank gate taps, clock balance, constraints on the
-# tree and repair, with revision 6's repair cells
+# tree and repair, with bank repeaters and revision 6's repair cells
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/reports.tcl
@@ -114,6 +114,20 @@ dict for {net_name members} $taps {
         -buffer_name bank_tap_[incr index] -net_name bank_tap_$index
     set tap [[[[$block findInst [lindex [lindex $members 0] 0]] findITerm CLK] getNet] getFirstOutput]
     set tap [$tap getInst]
+
+    # Revision 6: the tap drives its four gates through a repeater at the
+    # middle of their banks' clock pins. From the tap alone, up to 170 um
+    # away, the upper row's gates saw 139 ps of slew at SS in trial K15.
+    set x 0
+    set y 0
+    foreach member $members {
+        set box [[[$block findInst [lindex $member 1]] findITerm clk] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    insert_buffer -buffer_cell $::env(CTS_BANK_REPEATER) -net [get_nets [[[$tap findITerm Y] getNet] getName]] \
+        -location [list [expr {double($x) / [llength $members] / $dbu}] [expr {double($y) / [llength $members] / $dbu}]] \
+        -buffer_name bank_repeater_$index -net_name bank_repeater_$index
 
     foreach member $members {
         lassign $member gate bank
