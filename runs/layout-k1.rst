@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
 .. layout-k1.rst
-.. Runs K1 to K16: trial layouts of revision 6
+.. Runs K1 to K19: trial layouts of revision 6
 .. ----------------------------------------------------------------------------
 
 =================================================
-Runs K1 to K16: trial layouts of revision 6
+Runs K1 to K19: trial layouts of revision 6
 =================================================
 
 The trials were made to find what revision 4's layout spent its area on and
@@ -83,6 +83,12 @@ K15    K14 with input port nets kept from repair and hold     97,272  13,813.6  
        recovery after global routing                                                             4,851 hold cells, 128.4 um2
 K16    K15 with each bank tap at its banks' middle and the    97,717  13,840.9   +3.5    +1.0    Lane flops 30 ps later, bank advance
        port gates' search of revision 4                                                          42.2 to 90.3 ps: dropped
+K17    K15 on the RTL with the scoreboard's one-hot head      94,820  12,923.8   -37.6   +1.3    The lane outputs of the visible line
+       decoded from its pointer                                                                  count, from registers the placer drew
+                                                                                                 to the north band
+K18    K17 with the constraints read again before the         94,907  12,941.6   -36.0   -1.1    Hold recovery took out 2,287 of 4,799
+       global route stage's repair, and a design repair                                          hold cells; the scoreboard change is
+       after its hold recovery                                                                   not kept
 =====  =====================================================  ======  =========  ======  ======  ====================================
 
 In K14, the AXI4 read data inputs held 36.6 ps of hold slack at FF at the
@@ -95,7 +101,24 @@ that meet a buffer are kept since.
 
 K15's clock report gave a bank clock advance of 29.1 to 73.3 ps at SS by
 lane, and 139 ps of slew at SS at the upper row's bank gates of lane 0 (113
-ps at the queue's gates).
+ps at the queue's gates), over the 120 ps limit of every net.
+
+K17's worst path ran from lane 0's ``visible_lines[0]``, placed at y = 219
+um beside the scoreboards, to its pin on the south edge through five
+inverters and two buffers (216.3 ps from its clock pin to the pin), and its port budget counted from
+a list entry register clocked 62 ps before it. K18 read the constraints again
+on the global route, which left the miss at 36.0 ps. K18's clock report also
+showed lanes 1 and 5 with their banks clocked after their flops (-7.7 and
+-10.0 ps at SS) and 169 ps of slew at bank gates.
+
+The mutant draw of the sign-off command on K17's RTL (run M3: ``signoff run
+--only lock,design,bench,coverage,mutants`` with its own output folder)
+passed with the lane hold bench (26 of 30, 19 of 20), but the design's own
+bench caught 25 of 30: survivors 12 (lane 2's done bit 43 stuck at 0 in the
+fourth term of a slot's retire) and 16 (bit 56 of a run's shifted done
+vector) in the scoreboard, which need the ring of 256 slots to wrap with a
+run of four at one place. At a release the design's own bench must catch
+26, so the change was not taken.
 
 What was not run
 ================
