@@ -1639,7 +1639,7 @@ Placement density.
 Each fix below acts on its cause. No limit, margin or repair target of
 revision 4 is eased: setup repair still aims 10 ps past zero, hold repair 7
 ps past the 10 ps uncertainty, and the 120 ps transition limit holds on
-every data net. The trial layouts (runs K1 to K16) were made on revision 6's
+every data net. The trial layouts (runs K1 to K22) were made on revision 6's
 netlist and outline, and the savings below are each trial against revision
 4 at the same stage (its placement: 99,113 cells, 13,553 um2; after its
 tree: 4,166 hold buffers, 347 um2).
@@ -1664,7 +1664,7 @@ tree: 4,166 hold buffers, 347 um2).
      - Worst slack after placement and its repair -1.4 ps (K3) against +9.1
        ps
    * - Scan enable tree
-     - 32 loads a leaf buffer (BUFx4f) and 12 a buffer above
+     - 32 loads a leaf buffer (BUFx6f) and 12 a buffer above
        (``SCAN_EN_LEVELS``, ``flow/rev6/scan_enable.tcl``). The scan_en
        paths only
      - 1,170 cells, 218 um2 (K5)
@@ -1699,14 +1699,34 @@ tree: 4,166 hold buffers, 347 um2).
        which cost the lane inputs 20 ps of setup
      - Setup at SS after closure -16.6 ps (K14) to +3.8 ps (K15)
      - -
-   * - Queue register file clock late
-     - The port gates' tap search looks 250 um far and tries 8 buffers
-       (``PORT_TAP_RADIUS``, ``PORT_TAP_TRIALS``). The descriptor queue's
-       read path to the splitter, the block's longest, and its read enable
-     - The queue's clock pins 43 ps after the aim of 40 ps ahead of the
-       mean, instead of 70 ps after it (K14 against K6)
-     - An unbuffered clock wire to the north-west corner, 113 ps of slew at
-       the queue's gates at SS (K15)
+   * - Leakage of the repaired cells
+     - After the global route stage's hold recovery, power recovery moves
+       cells on paths with slack to smaller sizes and slower threshold
+       voltages (``POWER_RECOVERY_PERCENT``, ``flow/rev6/grt_pre.tcl``).
+       Leakage was 5.0 mW of 227.5 mW in sign-off on K19 (run D2), with 22.5%
+       of the cells SLVT
+     - K21, which also took back the port gates' wider search, came to
+       96,216 cells and 13,690.3 um2 against K20's 97,288 and 13,876.8, and
+       SLVT from 22.3% to 20.7% of the cells
+     - Setup slack spent on paths that had it
+   * - Bank gates far from their tap
+     - Each lane's bank tap, at the tree buffer that feeds it as in revision
+       4, drives its four gates through a repeater at the middle of their
+       banks' clock pins, and 10 tap places are tried, keeping the one that
+       brings the bank clock pins nearest the aim. Slew at the bank gates,
+       the bank clock advance
+     - 139 ps of slew at SS at the upper row's gates (K15) to 87 ps at most
+       on any clock pin (K21)
+     - A repeater a lane
+   * - Router violations left
+     - The closure stage routes again the nets that the detailed router left
+       in a violation, with its own new cells' nets
+       (``flow/rev6/closure.tcl``), after moving each cell named at a
+       violation by a row (a scan flip-flop also takes its other drive
+       strength). In K14 to K21 two or three end-of-line violations on M2
+       stayed among the scoreboard flip-flops that crowd lane 4's channel
+     - Three violations (K21) to none (K22)
+     - One flip-flop moved and resized
    * - No spare groups in the channels and the north band's gap
      - Section 19.4
      - -
@@ -1729,6 +1749,13 @@ Trials that were dropped, with their figures:
   had up to 139 ps of slew at SS in K15: the long wire into the tap loaded
   the lane gates' outputs, the lanes' flops came 30 ps later, and the bank
   advance spread to 42 to 90 ps. Revision 4's place stays.
+- The port gates' tap search over 250 um with 8 buffers tried (K14 to K20):
+  the descriptor queue's clock came 43 ps after the aim of 40 ps ahead of the
+  mean, instead of 70 ps after it, but over an unbuffered wire that left 113
+  ps (K15, K19) and 175 ps (K20) of slew at the queue's gates. Revision 4's
+  search stays.
+- Scan enable leaves of BUFx4f with 32 loads (K5 to K19): 20 scan enable
+  pins reached 124.8 ps in sign-off on K19 (run D2), so the leaves are BUFx6f.
 
 No RTL change is kept. The third attempt at the goals was one: each lane's
 scoreboard holds its head twice, as a 9-bit pointer and as a 256-bit
@@ -1768,7 +1795,7 @@ core and lane trees with no skew on purpose, the bank gates hang on a tap at
 the lane tree net that brings the bank clock pins 50 ps ahead of the lane's
 flops, the port gates on the ungated tree 40 ps ahead of its flops, and
 leaves of the ungated tree more than 20 ps ahead of the mean get a delay
-buffer. The port gates' search is wider (section 19.2).
+buffer. Each bank tap drives its gates through a repeater (section 19.2).
 
 The list entry gates stay sinks of the lane trees, with the BUFx24 that the
 tree builder puts below each. Their branch is the deepest, and the tree

@@ -80,8 +80,8 @@ REV6_FLOW = $(MAKE) --no-print-directory \
     PLACE_INPUTS='$$(FLOW_STAMPS)/floorplan $$(FLOW_CONFIG):Placement flow/rev4/pins.tcl $(REV6_PIN_DEF) flow/rev6/place_scan.tcl flow/rev6/spares.tcl flow/scan_chains.tcl flow/rev6/scan_enable.tcl flow/place_post.tcl' \
     CTS_INPUTS='$$(FLOW_STAMPS)/place $$(FLOW_CONFIG):"Clock tree" flow/rev4/cts_pre.tcl flow/rev6/cts_post.tcl flow/scan_reorder.tcl flow/rev6/repair_cells.tcl' \
     ROUTE_INPUTS='$$(FLOW_STAMPS)/cts $$(FLOW_CONFIG):Routing flow/routing_layers.tcl flow/rev6/grt_pre.tcl flow/rev6/hold_recovery.tcl flow/rev6/repair_cells.tcl flow/save_global_route.tcl flow/save_route.tcl' \
-    CLOSURE_INPUTS='$$(FLOW_STAMPS)/route $$(FLOW_COMMON) $$(FLOW_CONFIG):Placement $$(FLOW_CONFIG):Routing $$(FLOW_CONFIG):Closure flow/rev4/closure.tcl flow/routing_layers.tcl' \
-    CLOSURE_SCRIPT=$(CURDIR)/flow/rev4/closure.tcl \
+    CLOSURE_INPUTS='$$(FLOW_STAMPS)/route $$(FLOW_COMMON) $$(FLOW_CONFIG):Placement $$(FLOW_CONFIG):Routing $$(FLOW_CONFIG):Closure flow/rev6/closure.tcl flow/routing_layers.tcl' \
+    CLOSURE_SCRIPT=$(CURDIR)/flow/rev6/closure.tcl \
     FINAL_INPUTS='$$(FLOW_STAMPS)/closure $$(FLOW_CONFIG):Finishing flow/final_pre.tcl flow/save_final.tcl flow/clock_report.tcl'
 
 .PHONY: rev6 rev6-floorplan rev6-place rev6-cts rev6-route rev6-closure rev6-picture

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. layout-k1.rst
-.. Runs K1 to K19: trial layouts of revision 6
+.. Runs K1 to K22 and D2: trial layouts of revision 6
 .. ----------------------------------------------------------------------------
 
-=================================================
-Runs K1 to K19: trial layouts of revision 6
-=================================================
+======================================================
+Runs K1 to K22 and D2: trial layouts of revision 6
+======================================================
 
 The trials were made to find what revision 4's layout spent its area on and
 to judge each fix at placement or after the clock tree, before revision 6's
@@ -89,6 +89,16 @@ K17    K15 on the RTL with the scoreboard's one-hot head      94,820  12,923.8  
 K18    K17 with the constraints read again before the         94,907  12,941.6   -36.0   -1.1    Hold recovery took out 2,287 of 4,799
        global route stage's repair, and a design repair                                          hold cells; the scoreboard change is
        after its hold recovery                                                                   not kept
+K19    K15 with K18's global route stage and a repeater at    97,292  13,827.3   +3.5    +7.1    Bank advance 39.5 to 59.3 ps at SS,
+       the middle of each lane's banks after its bank tap                                        clock slew 113.4 ps at most; signed
+                                                                                                 as run D2
+K20    K19 with BUFx6f scan enable leaves                     97,288  13,876.8   +7.1    +7.3    175 ps of slew at the queue's gates,
+                                                                                                 bank advance -1.9 to 68.8 ps
+K21    K20 with revision 4's port gate search, 5 bank tap     96,216  13,690.3   +5.4    +6.0    Clock slew 87 ps at most; three
+       places tried, and power recovery after the hold                                           router violations left
+       recovery
+K22    K21 with 10 bank tap places tried and the closure      96,216  13,690.3   +5.4    +6.0    No router violation left; the layout
+       stage's handling of router violations                                                     of the release's scripts
 =====  =====================================================  ======  =========  ======  ======  ====================================
 
 In K14, the AXI4 read data inputs held 36.6 ps of hold slack at FF at the
@@ -120,8 +130,44 @@ vector) in the scoreboard, which need the ring of 256 slots to wrap with a
 run of four at one place. At a release the design's own bench must catch
 26, so the change was not taken.
 
+K19 is K15 on the unchanged RTL with the review's fixes: its hold recovery
+took out 1,773 of 4,739 hold cells and set 68 one size smaller (142.2 um2),
+the closure stage brought setup from -4.4 to +3.5 ps and hold at FF from
+-2.1 to +7.1 ps with 81 nets routed again, and the ungated flops arrived at
+369.3 ps after the tree stage. Its bank clock advance by lane was 59.2,
+39.5, 58.3, 59.3, 45.8, 45.1, 58.3 and 45.9 ps at SS (19.2 to 35.0 ps at FF),
+and the slowest clock pin was the descriptor queue's read gate at 113.4 ps.
+
+K21's and K22's bank clock advance by lane was 38.5, 43.7, -0.7, 59.8,
+62.3, 26.3, 48.4 and 29.7 ps at SS: lane 2's banks came with its flops, and
+none of the ten tap places tried brought them nearer (60.4 ps from the aim
+after the tree stage). In K21 the power recovery of the global route stage
+first stopped on the flow's own helper, which reads power without naming a
+corner; the stage calls ``repair_timing -recover_power`` itself since. The
+closure stage of K22 moved the flip-flop at the three violations by a row,
+with its other drive strength, and routed its nets again; the first try,
+which routed only the violating net again in place, left the same three.
+
+Sign-off run D2
+===============
+
+D2 is the sign-off command's whole run on K19's layout (``signoff run
+signoff/tempest_fbuf_rev6.toml -D final=...`` with its own output folder).
+26 checks passed, among them slack (+3.1 ps setup at SS, +5.7 ps hold at
+FF), clocks (mean arrival 335.3 ps at SS, 0 of 1,832 port registers over
+their skew), power (227.48 mW), IR drop (1.57%), DRC, LVS, equivalence,
+gate-level simulation and mutants. It failed four:
+
+- electrical: 20 scan enable pins at up to 124.8 ps, against 120 ps, below
+  BUFx4f leaves of the new tree (mended in K20 by BUFx6f leaves);
+- routing: three end-of-line violations on M2 that the router left in lane
+  4's channel (mended in K22 by the closure stage);
+- goals: cell area 13,827 um2, 97,292 cells and 227.48 mW, against 13,500,
+  95,000 and 225;
+- record: no row of ``tempest_fbuf_rev6`` yet, which the release run writes.
+
 What was not run
 ================
 
-No trial went through the sign-off command. The trials' figures are the
-layout tool's; sign-off's are in the record of revision 6's release.
+Only D2 went through the sign-off command. The other trials' figures are
+the layout tool's; sign-off's for the release are in its own record.

@@ -89,8 +89,9 @@ export SCAN_CHAINS                   = 16
 
 # scan_en tree (flow/rev6/scan_enable.tcl): cell and loads a buffer, by level
 # from the leaves up. Sized for the 120 ps transition limit alone, since
-# scan_en is constant in use and has the 4 ns shift period.
-export SCAN_EN_LEVELS                = BUFx4f_ASAP7_75t_R 32 BUFx12f_ASAP7_75t_R 12 BUFx16f_ASAP7_75t_R 12 BUFx16f_ASAP7_75t_R 12
+# scan_en is constant in use and has the 4 ns shift period. BUFx4f leaves
+# left 20 scan enable pins at up to 124.8 ps in sign-off (run D2).
+export SCAN_EN_LEVELS                = BUFx6f_ASAP7_75t_R 32 BUFx12f_ASAP7_75t_R 12 BUFx16f_ASAP7_75t_R 12 BUFx16f_ASAP7_75t_R 12
 # Revision 4 placed at a density of 0.55 in a core that its cells filled to
 # 30 %, and timing-driven placement kept the buffers and sizes of its own
 # repair passes, made on a placement still far from its end: 30,858 buffers
@@ -141,6 +142,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export CTS_LANE_GATE          = ICGx3_ASAP7_75t_L
 export CTS_BANK_TAP           = BUFx24_ASAP7_75t_L
 export CTS_BANK_REPEATER      = BUFx12f_ASAP7_75t_L
+export BANK_TAP_TRIALS        = 10
 
 # Revision 4's clock gates, set to LVT in the layout as the lane gates are, so
 # that they scale between corners as the tree's buffers do. Each macro port's
@@ -163,11 +165,8 @@ export CTS_LEAF_BUFFER        = BUFx12f_ASAP7_75t_L
 # about 50 ps ahead of the mean by chance; the advance gives that path the
 # same time on purpose.
 export PORT_CLOCK_ADVANCE     = 40
-# Revision 6 looks farther and tries more: the descriptor queue's register
-# files stand in the north-west corner, where the nearest tree buffers come
-# late, and within 120 um its clock pins came 70 ps after the aim (run K6).
-export PORT_TAP_RADIUS        = 250
-export PORT_TAP_TRIALS        = 8
+export PORT_TAP_RADIUS        = 120
+export PORT_TAP_TRIALS        = 5
 
 # Banks are clocked this far ahead of their lane's flops (ps, slow corner), for
 # their 50 ps hold with 10 ps of uncertainty and the repair's 5 ps margin.
@@ -197,6 +196,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(REV6_SCRIPTS)/grt_pre.tcl
 # them keeps this much (ps) above HOLD_SLACK_MARGIN at both corners
 # (flow/rev6/hold_recovery.tcl).
 export HOLD_RECOVERY_KEEP     = 5
+# After the global route stage's repair and hold recovery, cells on paths
+# with slack go back to smaller sizes and slower threshold voltages
+# (repair_timing -recover_power over this share of the paths, in percent;
+# grt_pre.tcl). 22.5 % of the cells are SLVT, and leakage was 5.0 mW of the
+# workload's 227.5 mW in sign-off (run D2).
+export POWER_RECOVERY_PERCENT = 100
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/save_global_route.tcl
 export POST_FILLCELL_TCL      = $(FLOW_SCRIPTS)/save_route.tcl
 

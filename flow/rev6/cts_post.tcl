@@ -139,23 +139,62 @@ dict for {net_name members} $taps {
     dict set lanes $index [list $gate_net $buffers $aim $tap $names]
 }
 
-# The tap and bank buffers add their own delay, so each tap moves once more to
-# the net that brings the bank clock pins to the aim.
-estimate_parasitics -placement
-dict for {index lane} $lanes {
-    lassign $lane gate_net buffers aim tap names
+# The tap and bank buffers add their own delay, so each tap moves to the
+# nets whose arrival plus that chain comes nearest the aim. Revision 6 tries
+# BANK_TAP_TRIALS of them, the tap standing at each net's driver, and keeps
+# the one that brings the bank clock pins nearest the aim: one move on the
+# first chain left lane 2's banks 1.9 ps after its flops in trial K20.
+proc bank_mean {names} {
     set sum 0.0
     foreach name $names {
         set sum [expr {$sum + [arrival [get_pins $name/clk]]}]
     }
-    set chain [expr {$sum / [llength $names] - [arrival [output_pin [[[$tap findITerm A] getNet] getFirstOutput]]]}]
-    lassign [closest_net $gate_net $buffers [expr {$aim - $chain}]] tap_net best
+    expr {$sum / [llength $names]}
+}
+
+proc move_tap {tap net} {
     set input [$tap findITerm A]
     $input disconnect
-    $input connect $tap_net
-    $tap setLocation {*}[[[$tap_net getFirstOutput] getInst] getLocation]
+    $input connect $net
+    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+}
+
+estimate_parasitics -placement
+set bank_trials {}
+dict for {index lane} $lanes {
+    lassign $lane gate_net buffers aim tap names
+    set chain [expr {[bank_mean $names] - [arrival [output_pin [[[$tap findITerm A] getNet] getFirstOutput]]]}]
+    set ranked [list [list $gate_net [expr {abs([arrival [output_pin [$gate_net getFirstOutput]]] + $chain - $aim)}]]]
+    foreach buffer $buffers {
+        lappend ranked [list [[$buffer findITerm Y] getNet] \
+            [expr {abs([arrival [get_pins [$buffer getName]/Y]] + $chain - $aim)}]]
+    }
+    set order [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::env(BANK_TAP_TRIALS) - 1}]] {lindex $entry 0}]
+    dict set bank_trials $index [list $order "" 1e9 $chain]
+}
+for {set round 0} {$round < $::env(BANK_TAP_TRIALS)} {incr round} {
+    dict for {index trial} $bank_trials {
+        lassign $trial order
+        if {$round < [llength $order]} {
+            move_tap [lindex [dict get $lanes $index] 3] [lindex $order $round]
+        }
+    }
+    estimate_parasitics -placement
+    dict for {index trial} $bank_trials {
+        lassign $trial order best best_gap chain
+        if {$round >= [llength $order]} continue
+        lassign [dict get $lanes $index] gate_net buffers aim tap names
+        set gap [expr {abs([bank_mean $names] - $aim)}]
+        if {$gap < $best_gap} {
+            dict set bank_trials $index [list $order [lindex $order $round] $gap $chain]
+        }
+    }
+}
+dict for {index trial} $bank_trials {
+    lassign $trial order best best_gap chain
+    move_tap [lindex [dict get $lanes $index] 3] $best
     utl::info FLW 952 [format "lane tap %d on %s, chain %.1f ps, %.1f ps from the aim" \
-        $index [$tap_net getName] $chain $best]
+        $index [$best getName] $chain $best_gap]
 }
 estimate_parasitics -placement
 

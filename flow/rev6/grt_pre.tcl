@@ -23,9 +23,10 @@ proc read_routed_constraints {} {
 }
 
 # The stage's timing repair is followed by the hold recovery of
-# hold_recovery.tcl on the same global route parasitics, and by a design
-# repair for any net whose driver now sees a hold cell's load and wire; the
-# stage then legalizes and routes the changed nets again, as after its repair.
+# hold_recovery.tcl on the same global route parasitics, by power recovery on
+# the paths with slack, and by a design repair for any net whose driver now
+# sees a hold cell's load and wire; the stage then legalizes and routes the
+# changed nets again, as after its repair.
 source $::env(REV6_SCRIPTS)/hold_recovery.tcl
 if {[info commands ::rev6_stock_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::rev6_stock_repair_timing_helper
@@ -33,6 +34,7 @@ if {[info commands ::rev6_stock_repair_timing_helper] eq ""} {
         read_routed_constraints
         ::rev6_stock_repair_timing_helper {*}$args
         hold_recovery
+        repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -verbose
         repair_design_helper
     }
 }
