@@ -194,7 +194,9 @@ rev6-spare-reach:
 
 # After revision 6's sign-off run has written the parasitics. Revision 6 keeps
 # revision 5's outline, and its starting utilization is reported against
-# revision 1's 60 %, as revision 4's.
+# revision 1's 60 %, as revision 4's. Revision 6's closure stage routes again
+# the nets at the detailed router's violations, so the routed-design check
+# reads the closure's report, which holds the final state.
 rev6-checks: rev6-src
 	@status=0; \
 	$(MAKE) --no-print-directory rev6-equiv || status=1; \
@@ -206,7 +208,7 @@ rev6-checks: rev6-src
 	    || status=1; \
 	$(MAKE) --no-print-directory flowcheck FLOWCHECK_DEF=$(REV6_FLOW_OUT)/closure/$(TOP).def \
 	    FLOWCHECK_SUMMARY=$(REV6_FLOW_OUT)/reports/closure_summary.rpt \
-	    FLOWCHECK_DRC="$(addprefix $(REV6_FLOW_OUT)/work/reports/asap7/$(TOP)/base/,5_route_drc.rpt 5_4_closure_drc.rpt)" \
+	    FLOWCHECK_DRC=$(REV6_FLOW_OUT)/work/reports/asap7/$(TOP)/base/5_4_closure_drc.rpt \
 	    || status=1; \
 	$(MAKE) --no-print-directory scanshift SCANSHIFT_NETLIST=$(REV6_FLOW_OUT)/final/$(TOP).v \
 	    SCANSHIFT_DIR=$(BUILD)/checks/scan_rev6 || status=1; \
