@@ -187,6 +187,19 @@ rev6-spare-reach:
 	    SPARE_REACH_SPEF=$(BUILD)/signoff/$(TOP)_rev6/parasitics/SS.spef SPARE_REACH_RUN="$(SPARE_REACH_RUN)"
 
 # ------------------------------------------------------------------------------
+# Port windows of revision 6
+# ------------------------------------------------------------------------------
+
+# Worst setup slack at SS and hold slack at FF of each port group's paths, and
+# the window they leave, from the timing tables of revision 6's sign-off run,
+# which this target reads and does not make.
+.PHONY: rev6-port-window
+
+rev6-port-window:
+	@mkdir -p $(REV6_DIR)
+	$(PYTHON) checks/port_window.py $(BUILD)/signoff/$(TOP)_rev6 --out $(REV6_DIR)/port_window.rpt
+
+# ------------------------------------------------------------------------------
 # The project's checks on revision 6
 # ------------------------------------------------------------------------------
 
@@ -223,6 +236,7 @@ rev6-checks: rev6-src
 	    TARGETS_SPEF_FF=$(BUILD)/signoff/$(TOP)_rev6/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory rev6-census || status=1; \
 	$(MAKE) --no-print-directory rev6-spare-reach || status=1; \
+	$(MAKE) --no-print-directory rev6-port-window || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
