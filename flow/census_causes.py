@@ -25,7 +25,7 @@ import sys
 KINDS = [
     ("spare", r"^spare_"),
     ("hold", r"^hold"),
-    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_clock|leaf_delay|axil_clk_delay|lane_root|clone_\d+_lane_root|cts_)"),
+    ("clock tree", r"^(clkbuf|clkload|bank_tap|bank_repeater|bank_clock|leaf_delay|axil_clk_delay|lane_root|clone_\d+_lane_root|cts_)"),
     ("port", r"^(input|output|port_buffer)\d*"),
     ("scan enable", r"^scan_en"),
     ("tie", r"^tie"),

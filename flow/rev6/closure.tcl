@@ -32,6 +32,17 @@ proc figures {} {
 }
 
 extract
+
+# Revision 6: the port budgets count from the register nearest the mean clock
+# arrival, which the global route stage chose on its own parasitics. The
+# constraints are read again on the routed extraction, as sign-off reads
+# them, so that this stage's input path repairs see the same budgets: in the
+# release's first sign-off run (SO18) a lane input missed setup by 3.4 ps
+# that this stage had read at +5.4 ps against an earlier reference register.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+unset_path_exceptions -hold -from [get_ports {rst_n axil_rst_n}]
+set_propagated_clock [all_clocks]
 set before [figures]
 
 # ------------------------------------------------------------------------------
