@@ -1718,6 +1718,16 @@ tree: 4,166 hold buffers, 347 um2).
      - 139 ps of slew at SS at the upper row's gates (K15) to 87 ps at most
        on any clock pin (K21)
      - A repeater a lane
+   * - Port budgets from a reference of an earlier stage
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the tree stage chose on the placement's estimate. The
+       global route stage and the closure stage read the constraints again
+       on their own parasitics (``flow/rev6/grt_pre.tcl``,
+       ``flow/rev6/closure.tcl``), as sign-off reads them on its extraction.
+       The port paths
+     - A lane input that sign-off read at -3.4 ps (SO18) and the closure
+       stage at +5.4 ps is read at -3.4 ps and mended (K23)
+     - -
    * - Router violations left
      - The closure stage routes again the nets that the detailed router left
        in a violation, with its own new cells' nets

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
 .. layout-k1.rst
-.. Runs K1 to K22 and D2: trial layouts of revision 6
+.. Runs K1 to K23 and D2: trial layouts of revision 6
 .. ----------------------------------------------------------------------------
 
 ======================================================
-Runs K1 to K22 and D2: trial layouts of revision 6
+Runs K1 to K23 and D2: trial layouts of revision 6
 ======================================================
 
 The trials were made to find what revision 4's layout spent its area on and
@@ -98,7 +98,10 @@ K21    K20 with revision 4's port gate search, 5 bank tap     96,216  13,690.3  
        places tried, and power recovery after the hold                                           router violations left
        recovery
 K22    K21 with 10 bank tap places tried and the closure      96,216  13,690.3   +5.4    +6.0    No router violation left; the layout
-       stage's handling of router violations                                                     of the release's scripts
+       stage's handling of router violations                                                     of sign-off run SO18
+K23    K22 with the closure stage reading the constraints     96,187  13,688.2   +4.7    +7.1    The lane input that SO18 read at
+       again on the routed extraction                                                            -3.4 ps mended by 6 threshold
+                                                                                                 voltage swaps
 =====  =====================================================  ======  =========  ======  ======  ====================================
 
 In K14, the AXI4 read data inputs held 36.6 ps of hold slack at FF at the
@@ -147,6 +150,13 @@ corner; the stage calls ``repair_timing -recover_power`` itself since. The
 closure stage of K22 moved the flip-flop at the three violations by a row,
 with its other drive strength, and routed its nets again; the first try,
 which routed only the violating net again in place, left the same three.
+
+K23's setup figure is the closure stage's own, against the register that
+the routed extraction puts nearest the mean: before its repairs the stage
+read the lane input of SO18's miss at -3.4 ps, as sign-off did, and after
+six threshold voltage swaps on input paths and eight delay cells at +4.7 ps.
+The layout tool's final report, which keeps the global route stage's
+reference, reads +13.5 ps.
 
 Sign-off run D2
 ===============
