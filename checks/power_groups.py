@@ -64,11 +64,14 @@ def group_of(instance, cell):
 
 def read(path):
     totals = {name: [0.0, 0] for name in GROUPS}
+    totals["leakage"] = {"macros": 0.0, "standard cells": 0.0}
     with open(path) as table:
         rows = list(csv.DictReader(table, delimiter="\t"))
-    if not rows or "total_w" not in rows[0]:
+    if not rows or "total_w" not in rows[0] or "leakage_w" not in rows[0]:
         sys.exit(f"power_groups: {path} is not an instance table")
     for row in rows:
+        kind = "macros" if row["cell"].startswith("fake") else "standard cells"
+        totals["leakage"][kind] += float(row["leakage_w"]) * 1e3
         group = group_of(row["instance"], row["cell"])
         if group is None:
             sys.exit(f"power_groups: no group for {row['instance']} ({row['cell']})")
@@ -99,11 +102,14 @@ def main():
     for name in GROUPS:
         cells = "  ".join(f"{column[name][0]:11.1f} mW" for column in columns)
         print(f"{name:<{width}}  {cells}")
-    totals = "  ".join(f"{sum(value[0] for value in column.values()):11.1f} mW" for column in columns)
+    totals = "  ".join(f"{sum(column[name][0] for name in GROUPS):11.1f} mW" for column in columns)
     print(f"{'All':<{width}}  {totals}")
     counts = "  ".join(f"{column['List entry gates'][1] + column['Bank clock gates'][1] + column['Register file port gates'][1]:>14}"
                        for column in columns)
     print(f"{'New clock gates':<{width}}  {counts}")
+    for kind in ("macros", "standard cells"):
+        cells = "  ".join(f"{column['leakage'][kind]:11.2f} mW" for column in columns)
+        print(f"{'Leakage, ' + kind:<{width}}  {cells}")
     return 0
 
 

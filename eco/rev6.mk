@@ -250,7 +250,7 @@ views-rev6:
 
 # Revision 6 against revision 5, once both views folders exist
 views-diff-rev6:
-	$(PYTHON) flow/views_diff.py $(VIEWS_DIR)/rev5 $(VIEWS_DIR)/rev6
+	$(PYTHON) flow/views_diff.py $(VIEWS_DIR)/rev5 $(VIEWS_DIR)/rev6 --groups
 
 # ------------------------------------------------------------------------------
 # README picture

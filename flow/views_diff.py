@@ -225,6 +225,47 @@ def compare_models(path_a, path_b, may_change):
     return faults, changed_arcs, sorted(deltas, reverse=True), len(pins_a)
 
 
+def port_group(name):
+    """The interface a port belongs to, for the change table by group."""
+    for prefix in ("m_axi_ar", "m_axi_r", "s_axil_", "fr_", "lane_", "scan_"):
+        if name.startswith(prefix):
+            return prefix + "*"
+    return "other"
+
+
+def group_changes(path_a, path_b):
+    """Signed changes (second minus first), in ps, by port group and kind.
+
+    Outputs give their clock-to-output (cell_rise and cell_fall of the
+    rising_edge arcs), inputs their setup and hold constraints, and each clock
+    its minimum period and clock tree paths, all at the point of
+    table_at_point. Returns {(group, kind): [change, ...]} and the clock rows.
+    """
+    pins_a = liberty_pins(path_a)
+    pins_b = liberty_pins(path_b)
+    kinds = {"rising_edge": "clock to output", "setup_rising": "setup",
+             "hold_rising": "hold"}
+    changes = {}
+    clocks = []
+    for name in sorted(set(pins_a) & set(pins_b)):
+        for key, tables in pins_a[name].items():
+            if key not in pins_b[name]:
+                continue
+            other = pins_b[name][key]
+            values = [(tables[t], other[t]) for t in tables if t in other]
+            if not values:
+                continue
+            timing_type = key[1]
+            if timing_type in kinds:
+                worst_a = max(a for a, _ in values)
+                worst_b = max(b for _, b in values)
+                changes.setdefault((port_group(name), kinds[timing_type]), []).append(worst_b - worst_a)
+            elif timing_type in ("minimum_period", "max_clock_tree_path", "min_clock_tree_path"):
+                clocks.append((name or key[0], timing_type,
+                               max(a for a, _ in values), max(b for _, b in values)))
+    return changes, clocks
+
+
 # ------------------------------------------------------------------------------
 # LEF and SDC
 # ------------------------------------------------------------------------------
@@ -263,6 +304,8 @@ def main():
     parser.add_argument("--arcs-may-change", nargs="*", default=[],
                         help="pins whose timing arcs may be added or removed")
     parser.add_argument("--show", type=int, default=8, help="pins listed by largest change")
+    parser.add_argument("--groups", action="store_true",
+                        help="also list the signed changes by port group and the clocks' figures")
     args = parser.parse_args()
     faults = []
     try:
@@ -286,6 +329,15 @@ def main():
             for delta, pin in deltas[:args.show]:
                 print(f"    delta {pin}: {delta:.1f} ps")
             faults += [f"{corner} model: {f}" for f in model_faults]
+            if args.groups:
+                changes, clocks = group_changes(args.first / name, args.second / name)
+                if not changes:
+                    faults.append(f"{corner} model: no arc to compare by group")
+                for (group, kind), values in sorted(changes.items()):
+                    print(f"    group {group:<10} {kind:<16} {len(values):5d} pins, "
+                          f"change {min(values):+.1f} to {max(values):+.1f} ps")
+                for pin, kind, first, second in clocks:
+                    print(f"    clock {pin:<10} {kind:<20} {first:.1f} -> {second:.1f} ps")
         for mode in MODES:
             name = f"{TOP}_{mode}.sdc"
             lines_a = sdc_lines(args.first / name)
