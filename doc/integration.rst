@@ -473,3 +473,70 @@ written in the same run from release 2.0's layout.
   other values than in revision 4, so capture patterns, which the block does
   not deliver, must be generated from revision 5's netlist.
 
+
+7.8 Revision 6
+--------------
+
+Revision 6 is the area and clock recovery respin of Tempest-FBUF
+Specification, section Revision 6: revision 5's function on revision 5's
+outline, pins and pin order, laid out afresh on every mask. For the tile it
+changes the items below. The figures come from views run V6, written by
+``make views-rev5`` and ``make views-rev6`` on the build of release 3.0's
+``make signoff`` (clean checkout of commit 70dca49) and compared by
+``flow/views_diff.py --groups`` (``make views-diff-rev6``), and from sign-off
+runs SO17 (revision 5) and SO19 (revision 6). The change table by port group
+of ``--groups`` was seen to fail on a pair of timing models without arcs.
+
+- Function and registers are revision 5's. ``BLOCK_INFO`` reads ``STEPPING``
+  1 in bits ``[7:4]`` in both, so software cannot tell revision 6 from
+  revision 5 by a register.
+- The LEF abstract has the same 1,895 pins, shape for shape; the outline,
+  pins and pin order are revision 5's (sign-off's ``frozen`` check in SO19).
+  Only the obstructions differ (137,077 rectangles against 151,018).
+- The two timing models have the same pins and arcs, and values differ on
+  1,857 pins, by up to 128.3 ps at SS and 50.1 ps at FF. The changes by port
+  group, revision 6 minus revision 5, are listed below in ps.
+
+  ===============  ===================  ===============  ===============
+  Port group       Arc                  SS               FF
+  ===============  ===================  ===============  ===============
+  ``fr_*``         clock to output      -97.8 to -92.4   -29.7 to -28.9
+  ``fr_*``         setup                -40.7 to +18.9   -28.2 to +2.2
+  ``fr_*``         hold                 -22.7 to +26.5   -6.9 to +21.8
+  ``lane_*``       clock to output      -76.8 to +28.3   -39.4 to +13.8
+  ``lane_*``       setup                -46.3 to +45.3   -12.8 to +25.2
+  ``lane_*``       hold                 -39.7 to +33.8   -24.1 to +7.3
+  ``m_axi_ar*``    clock to output      -86.9 to -22.1   -35.0 to -2.6
+  ``m_axi_r*``     clock to output      -66.2 to -56.1   -26.2 to -22.6
+  ``m_axi_r*``     setup                -85.4 to +30.6   -43.1 to +13.8
+  ``m_axi_r*``     hold                 -36.4 to +73.4   -13.1 to +34.3
+  ``s_axil_*``     clock to output      -121.2 to +9.7   -47.4 to +8.6
+  ``s_axil_*``     setup                -77.6 to +64.7   -38.6 to +24.8
+  ``s_axil_*``     hold                 -58.5 to +2.8    -21.7 to +6.8
+  ``scan_*``       clock to output      -99.2 to -0.8    -41.0 to +3.1
+  ===============  ===================  ===============  ===============
+
+  The outputs leave earlier almost everywhere, mostly since the core clock
+  arrives earlier (mean arrival 326.1 ps at SS against 346.2 ps). Some inputs need more hold than in revision 5, up
+  to 34.3 ps more at FF on the AXI4 read inputs: the tile's hold on those
+  inputs must be timed again with revision 6's views. The port budgets of
+  the SDC are unchanged and revision 6 meets them (SO19).
+- The clock tree paths of the models at SS are 254.4 to 356.9 ps for ``clk``
+  (243.9 to 371.9 ps in revision 5) and 345.3 to 359.8 ps for ``axil_clk``
+  (372.8 to 390.9 ps). The ``axil_clk`` minimum period falls from 918.4 to
+  867.8 ps at SS, and ``clk``'s is 678.9 ps against 678.2 ps, within the 709
+  ps period.
+- The SDC files are revision 5's but for the port budgets' reference pins.
+- Power on the workload is 226.95 mW (SO19) against 228.4 mW (SO17), and the
+  static IR drop 1.50 % on VDD and 1.56 % on VSS against 1.68 % at most.
+- Spare cells: 67 groups of eight cells and a tie cell (603 cells), against
+  revision 4's 31. The 36 new groups stand between the bank rows and in the
+  north band's gap between the tag table's register files (section 19.4 of
+  the specification). A metal-only change reaches every flip-flop of the
+  fill path within 40.5 um; the splitter and the lane port registers stay
+  unserved at their 10th-percentile slack (section 19.8).
+- Masks: every mask is new, so no wafer of revisions 4 or 5 can be finished
+  as revision 6.
+- Scan: 16 chains over the 19,177 scan flip-flops, stitched again by
+  location (fourteen of 1,268 flip-flops, one of 1,254 and one of 171), so
+  shift and capture patterns must be generated from revision 6's netlist.

@@ -1848,7 +1848,7 @@ each bank row, centred in the channel 1 um or more from the banks
 (``SPARE_CHANNEL_GROUPS``), and four in the north band's gap at (146, 226),
 (176, 236), (200, 236) and (214, 262) um, between and beside the tag table's
 register files (``SPARE_EXTRA_POINTS``). Each group holds eight cells and a tie cell, so
-the 67 groups hold 603 cells, 52.0 um2, counted in the cell area goal
+the 67 groups hold 603 cells, 51.7 um2, counted in the cell area goal
 (``flow/rev6/spares.tcl``); the census counts the tie cells with the ties.
 The channel groups stand among the lanes' bank-side registers, between the
 bank rows where revision 4 had none, and the north groups beside the middle
@@ -1908,3 +1908,107 @@ their middle (V2); the third attempt at the goals, the scoreboard change,
 was made and not kept (V6); and the text of sections 19 to 19.4 was
 corrected (V1, V7, V8, V11). The other findings need no change of the design, for the reasons
 given in the review's table.
+
+19.8 Results
+------------
+
+The figures below come from run SO19, the sign-off run inside one ``make
+signoff`` of a clean checkout of commit 70dca49, whose layout is trial K23's
+byte for byte, and from the project's checks in that run, unless a row names
+another run. SO19 gave SIGNOFF OPEN: 27 checks passed, and the three goals of
+section 19.6 are open (Tempest-FBUF Specification's pending list); revision
+6 is not signed off.
+
+The census of revision 6's layout (``make rev6-census``) is given below
+against revision 4's (run U1), in cells and um2.
+
+=================================  ==================  ==================  ==================
+Cells                              Revision 4 (U1)     Revision 6 (SO19)   Change
+=================================  ==================  ==================  ==================
+Synthesized                        68,528 / 9,462.4    66,827 / 9,380.2    -1,701 / -82.2
+Removed by the layout              3,750               2,664               -
+Flip-flops made scan flip-flops    +1,484.2 um2        +1,500.7 um2        +16.5
+Synthesized cells resized          +171.4 um2          +180.6 um2          +9.2
+Timing repair                      30,580 / 2,222.6    24,325 / 1,916.1    -6,255 / -306.5
+Hold                               6,191 / 533.7       2,692 / 227.0       -3,499 / -306.7
+Scan enable tree                   2,341 / 374.9       1,170 / 185.9       -1,171 / -189.0
+Clock tree                         1,026 / 287.2       1,078 / 281.2       +52 / -6.0
+Port buffers                       1,487 / 110.2       1,847 / 161.9       +360 / +51.7
+Spare cells and their ties         279 / 24.0          603 / 51.7          +324 / +27.7
+Other ties                         309 / 13.5          309 / 13.5          0 / 0.0
+Layout                             106,991 / 14,436.4  96,187 / 13,688.2   -10,804 / -748.2
+=================================  ==================  ==================  ==================
+
+Revision 6's synthesized netlist is revision 5's, which is 1,701 cells and
+82.2 um2 smaller than revision 4's, since synthesis of revision 5's RTL
+(section 18) took other choices; that share of the change is not a fix of
+revision 6. Against the plan of section 19.2, the repair buffers of the
+placement fix fell by 6,255 cells and 306.5 um2 (7,900 and 370 planned at
+placement), the scan enable tree by 1,171 cells and 189.0 um2 with its BUFx6f
+leaves (218 um2 planned with BUFx4f), and the hold cells by 3,499 cells and
+306.7 um2 (3,840 and 308 planned from K5 and K15). The port buffers grew by
+360 cells and 51.7 um2, which the plan did not foresee: placement's repair
+no longer takes out output buffers, and revision 6 keeps the 975 output and
+849 input buffers of the port buffering step.
+
+The goals and aims stand as below.
+
+=================================  ================  ================  ========================================
+Figure                             Revision 5        Revision 6        Status
+=================================  ================  ================  ========================================
+Standard-cell area                 14,436.4 um2      13,688.2 um2      Open, goal 13,500 (1.4% over)
+Placed cells                       106,991           96,187            Open, goal 95,000 (1.2% over)
+Workload power                     228.4 mW          226.95 mW         Open, goal 225 (0.9% over)
+Mean clock arrival at SS           346.2 ps          326.1 ps          Aim of 300 ps not met
+Core clock arrival at SS           -                 309.6 to 351.7    Over 19,073 registers
+Port register skew at SS           24.1 ps           16.3 ps           Limit 35.5 ps
+Bank clock advance at SS           32.7 to 92.8 ps   -0.7 to 62.3 ps   Aim 35 to 65 ps missed on lanes 2, 5, 7
+Setup at SS, hold at FF            +2.2, +1.2 ps     +3.5, +6.2 ps     Met
+Static IR drop                     1.68 %            1.56 %            Limit 3 %
+=================================  ================  ================  ========================================
+
+The bank clock advance by lane is 38.5, 43.7, -0.7, 59.8, 62.3, 26.3, 48.4
+and 29.7 ps at SS (22.7, 25.1, -2.3, 36.5, 38.6, 9.9, 27.3 and 13.5 ps at
+FF), from the layout's clock report. Lane 2's banks are clocked with its
+flops: none of the ten tap places tried came nearer the aim, and the banks'
+hold is met by the flow's hold repair instead (no hold buffer on a bank pin;
+SO19's hold check passes).
+
+Power by group (``checks/power_groups.py`` on the instance tables) is given
+below against revision 4 (SO12) and revision 5 (SO17), in mW.
+
+=================================  ========  ========  ========
+Group                              SO12      SO17      SO19
+=================================  ========  ========  ========
+Macro allowance                    134.0     134.0     134.0
+Banks and their gates              35.5      35.9      36.2
+Queue register files and gates     0.9       0.9       0.9
+Tag register files and gates       5.4       5.4       5.4
+List entries and their gates       0.1       0.1       0.1
+Clock tree buffers                 13.1      13.1      12.8
+Other flip-flops                   21.0      21.0      21.2
+Other buffers and inverters        16.3      16.4      14.9
+Spare cells and other logic        1.3       1.3       1.3
+All                                227.7     228.3     226.9
+=================================  ========  ========  ========
+
+The 10,804 cells fewer saved 1.4 mW, most of it in the buffers. The rest of
+the gap to 225 mW sits in the flip-flops, the clock tree and the macros,
+which revision 6's fixes do not change. Leakage is 4.9 mW of the total,
+4.64 mW of it in the macros and 0.28 mW in the standard cells, so no swap of
+threshold voltages can take back the 1.95 mW over the goal.
+
+The lane inputs' window (``checks/port_window.py`` on SO19's timing tables)
+is +3.5 ps of setup at SS and +6.5 ps of hold at FF, 10.0 ps in all, against
++2.2 and +1.7 ps (3.9 ps) in revision 5 (SO17). The AXI4 read inputs have
+35.2 and 6.9 ps, the request inputs 163.5 and 6.8 ps.
+
+The spare reach of section 18.8 measured on revision 6 (``make
+rev6-spare-reach``, SS parasitics of SO19) serves every unit at its median
+slack. No flip-flop of the fill path lies farther than 40.5 um from a group
+(120.3 um in revision 4), and none of any unit beyond the 75 um at which a
+leg breaks the transition limit. At the 10th percentile of their slack two
+units stay unserved: the splitter (nearest group 20.2 um at the median, slack
+54.4 ps, reach 17 um) and the lane port registers (nearest group 14.0 um,
+slack 22.1 ps, less than a group's buffer alone), both by their slack and not
+by distance, as in revision 4.

@@ -64,6 +64,18 @@ E8     824fd52     ECO (rev. 5)        106,991     +0.2      0            +1.4  
 SO16   824fd52     sign-off (rev. 4)   106,991     +4.9      0            +2.0      -         0      14,436   signoff-so16.rst
 SO17   824fd52     sign-off (rev. 5)   106,991     +2.2      0            +1.2      -         0      14,436   signoff-so16.rst
 E9     d33930c     ECO (E8's build)    106,991     +0.2      0            +1.4      -         0      14,436   signoff-so16.rst
+U1     824fd52     census (rev. 4)     106,991     -         -            -         -         -      14,436   census-u1.rst
+K3     -           placement           90,043      -1.4      -            -         -         -      12,959   layout-k1.rst
+K14    -           final report        99,175      -16.6     -            +4.6      -         2      13,882   layout-k1.rst
+K15    -           final report        97,272      +3.8      0            +5.6      -         -      13,814   layout-k1.rst
+K18    -           final report        94,907      -36.0     -243.9       -1.1      -         -      12,942   layout-k1.rst
+K19    -           final report        97,292      +3.5      0            +7.1      -         2      13,827   layout-k1.rst
+D2     -           sign-off (K19)      97,292      +3.1      0            +5.7      -         3      13,827   layout-k1.rst
+K22    a4bab43     final report        96,216      +5.4      0            +6.0      -         0      13,690   layout-k1.rst
+D3     a4bab43     sign-off (K22)      96,216      -         -            -         -         0      13,690   layout-k1.rst
+SO18   115d663     sign-off (rev. 6)   96,216      -3.4      -10.0        +6.5      -         0      13,690   signoff-so19.rst
+K23    70dca49     final report        96,187      +4.7      0            +7.1      -         0      13,688   layout-k1.rst
+SO19   70dca49     sign-off (rev. 6)   96,187      +3.5      0            +6.2      -         0      13,688   signoff-so19.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -123,6 +135,16 @@ is N8's, byte for byte. SO13 to SO15 are ``make signoff-1.2`` on the same
 build, without ``--record``, so that each compared its figures with release
 1.2's record; all matched.
 
+U1 is the area census by cause of release 2.1's revision 4 layout, from the
+build of a clean checkout of commit 824fd52. K3 to K23 are layouts of
+revision 6, with the flow's own timing after the closure stage where the
+stage reached is the final report; the record of runs K1 to K23 lists every
+trial, with the ones not listed here. D2 and D3 are sign-off command runs on
+the layouts of K19 and K22 (D3 a subset). SO18 and SO19 are the sign-off runs
+of revision 6 inside one ``make signoff`` of a clean checkout each, of
+commits 115d663 and 70dca49; SO18 missed setup by 3.4 ps on a lane input,
+and SO19's layout is K23's, byte for byte.
+
 2. Other runs
 =============
 
@@ -146,4 +168,13 @@ V5     9669e07     views of revisions 4 and 5, compared                pass     
 M2     e2fced1     revision 5's function checks with the review bench  pass     signoff-so16.rst
 B5     d33930c     release bar of revision 4 on SO16's build           pass     signoff-so16.rst
 B6     d33930c     release bar of revision 5 on SO17's build           pass     signoff-so16.rst
+M3     4f7b7f3     K17's RTL, function checks; own bench 25 of 30      pass     layout-k1.rst
+B7     d255ea8     release bar of revision 6 on SO19's build           fail     signoff-so19.rst
+V6     70dca49     views of revisions 5 and 6, compared                pass     signoff-so19.rst
 =====  ==========  ==================================================  =======  ==================
+
+M3 passed the sign-off command's function checks with the lane hold bench,
+but the design's own bench caught 25 of 30 mutants, one fewer than a release
+needs, so its RTL was not taken. B7 failed on the three open goals of
+revision 6 alone, which a release bar does not let stand as pending; every
+other check passed.

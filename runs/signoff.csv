@@ -81,3 +81,19 @@ tempest_fbuf_rev5,setup_slack_ns,0.002221
 tempest_fbuf_rev5,synth_cells,66827
 tempest_fbuf_rev5,timed_endpoints,88502
 tempest_fbuf_rev5,wire_length_um,950496
+tempest_fbuf_rev6,bench_fill_latency_cycles,5
+tempest_fbuf_rev6,bench_lane_edges_per_kcycle,888
+tempest_fbuf_rev6,bench_read_latency_cycles,4
+tempest_fbuf_rev6,cell_area_um2,13688.2
+tempest_fbuf_rev6,core_area_um2,93259.7
+tempest_fbuf_rev6,die_area_um2,95939.7
+tempest_fbuf_rev6,excepted_endpoints,8
+tempest_fbuf_rev6,exceptions,7
+tempest_fbuf_rev6,hold_slack_ns,0.006239
+tempest_fbuf_rev6,max_delays_ns,2.127
+tempest_fbuf_rev6,period_ns,0.709
+tempest_fbuf_rev6,power_mw,226.948
+tempest_fbuf_rev6,setup_slack_ns,0.003514
+tempest_fbuf_rev6,synth_cells,66827
+tempest_fbuf_rev6,timed_endpoints,88502
+tempest_fbuf_rev6,wire_length_um,976907
