@@ -83,9 +83,32 @@ def read(path):
     return totals
 
 
+def registers(path, count):
+    """Flip-flop power of one table by register name, bit and lane indices
+    folded, the largest first."""
+    sums = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if not re.match(r"^(DFF|SDF)", row["cell"]):
+                continue
+            name = re.sub(r"\$_.*$", "", row["instance"])
+            name = re.sub(r"\[\d+\]", "[*]", name)
+            entry = sums.setdefault(name, [0, 0.0])
+            entry[0] += 1
+            entry[1] += float(row["total_w"]) * 1e3
+    if not sums:
+        sys.exit(f"power_groups: {path} has no flip-flop")
+    total = sum(value[1] for value in sums.values())
+    print(f"Flip-flops of {path}: {sum(value[0] for value in sums.values())}, {total:.2f} mW")
+    for name, (flops, power) in sorted(sums.items(), key=lambda item: -item[1][1])[:count]:
+        print(f"  {name:<60} {flops:6d} {power:8.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="LABEL=power/instances.tsv of a sign-off run")
+    parser.add_argument("--registers", type=int, default=0,
+                        help="also list the flip-flop power of the last table by register, this many")
     options = parser.parse_args()
 
     labels = []
@@ -110,6 +133,8 @@ def main():
     for kind in ("macros", "standard cells"):
         cells = "  ".join(f"{column['leakage'][kind]:11.2f} mW" for column in columns)
         print(f"{'Leakage, ' + kind:<{width}}  {cells}")
+    if options.registers:
+        registers(options.tables[-1].partition("=")[2], options.registers)
     return 0
 
 
