@@ -1996,7 +1996,13 @@ The 10,804 cells fewer saved 1.4 mW, most of it in the buffers. The rest of
 the gap to 225 mW sits in the flip-flops, the clock tree and the macros,
 which revision 6's fixes do not change. Leakage is 4.9 mW of the total,
 4.64 mW of it in the macros and 0.28 mW in the standard cells, so no swap of
-threshold voltages can take back the 1.95 mW over the goal.
+threshold voltages can take back the 1.95 mW over the goal. The lane
+scoreboards' ``done`` and ``head_onehot`` registers, 4,096 flip-flops that no
+gate stops, draw 7.5 mW of the 21.4 mW of all flip-flops
+(``checks/power_groups.py --registers`` on SO19's instance table): each slot's two bits change only when a line of
+that slot is set or retired, so clock gates on groups of slots, an RTL change
+that keeps cycle timing, are the fix at the cause for the power goal. They
+were not made in revision 6, whose RTL is revision 5's.
 
 The lane inputs' window (``checks/port_window.py`` on SO19's timing tables)
 is +3.5 ps of setup at SS and +6.5 ps of hold at FF, 10.0 ps in all, against

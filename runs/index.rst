@@ -76,6 +76,8 @@ D3     a4bab43     sign-off (K22)      96,216      -         -            -     
 SO18   115d663     sign-off (rev. 6)   96,216      -3.4      -10.0        +6.5      -         0      13,690   signoff-so19.rst
 K23    70dca49     final report        96,187      +4.7      0            +7.1      -         0      13,688   layout-k1.rst
 SO19   70dca49     sign-off (rev. 6)   96,187      +3.5      0            +6.2      -         0      13,688   signoff-so19.rst
+SO20   259d3e6     sign-off (rev. 4)   106,991     +4.9      0            +2.0      -         0      14,436   signoff-so19.rst
+SO21   259d3e6     sign-off (rev. 5)   106,991     +2.2      0            +1.2      -         0      14,436   signoff-so19.rst
 =====  ==========  ==================  ==========  ========  ===========  ========  ========  =====  =======  ==================
 
 Cells are standard cells without taps and fill. Area is the standard-cell
@@ -143,7 +145,10 @@ trial, with the ones not listed here. D2 and D3 are sign-off command runs on
 the layouts of K19 and K22 (D3 a subset). SO18 and SO19 are the sign-off runs
 of revision 6 inside one ``make signoff`` of a clean checkout each, of
 commits 115d663 and 70dca49; SO18 missed setup by 3.4 ps on a lane input,
-and SO19's layout is K23's, byte for byte.
+and SO19's layout is K23's, byte for byte. SO20 and SO21 are ``make
+signoff-2.1`` on a clean checkout of the release 3.0 commit 259d3e6, without
+``--record``, so that each compared its figures with release 2.1's record;
+all matched.
 
 2. Other runs
 =============

@@ -137,10 +137,24 @@ release commit gives SO19's.
 5. Release 2.1 again
 ====================
 
-Run SO20 and SO21 are ``make signoff-2.1`` with ``SIGNOFF_ARGS`` empty, so
-that each sign-off run compares its figures with release 2.1's record, on a
-clean clone of the release commit. Their result is given in the README and in
-the commit that names the release.
+Runs SO20 and SO21 are ``make signoff-2.1`` with ``SIGNOFF_ARGS`` empty, so
+that each sign-off run compared its figures with release 2.1's record, on a
+clean clone of the release commit 259d3e6 with an empty ``HOME``, in 106
+minutes. They gave the verdicts below.
+
+::
+
+    SIGNOFF PASS tempest_fbuf_rev4: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tempest_fbuf_rev5: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``record`` matched all 18 recorded figures of each (SO16's and SO17's), and
+the project's checks on both layouts passed: revision 4's equivalence,
+four-state simulation, placement and routed-design checks, scan shift and
+targets, and revision 5's register slave bench at 1 and 4 to 9 lanes,
+equivalence to its RTL and to revision 4 (nine next states left out: equal;
+none left out: differs at the nine), the GDS XOR and its bad input, the bad
+inputs of the DEF comparison and the plan, four-state simulation, scan shift
+and targets. Release 2.1's recorded figures still hold.
 
 6. Hand-off views
 =================
@@ -159,9 +173,9 @@ diff: FAIL``, ``no arc to compare by group`` at both corners).
 =====
 
 Dry runs of ``.ci/run`` (38 steps) on clean clones with an empty ``HOME``:
-commit 115d663 passed 38 of 38 in 39.1 minutes, and commit 70dca49 38 of 38
-in 38.7 minutes, each beside a release build. The release commit's dry run
-is given in the README.
+commit 115d663 passed 38 of 38 in 39.1 minutes, commit 70dca49 38 of 38 in
+38.7 minutes, and the release commit 259d3e6 38 of 38 in 38.5 minutes, each
+beside a release build or ``make signoff-2.1``.
 
 8. Not run or not closed
 ========================
