@@ -198,14 +198,17 @@ Mode          ``scan_en``   ``test_mode``  Clocks
 ============  ============  =============  ============================================
 func          0             0              ``clk`` and ``axil_clk``
 shift         1             1              250 MHz scan clock on both clock pins
+capture       0             1              ``clk`` and ``axil_clk``
 ============  ============  =============  ============================================
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan
 flip-flop drives its successor from QN, so a chain inverts its data at each
 flip-flop, and a pattern comes out inverted after a chain of odd length. In
 shift mode ``test_mode`` holds the lane clock gates open and bypasses the reset
-synchronizers, so the reset pins act directly. The chain lengths of the SO6
-layout, from the floorplan and scan check, are listed below.
+synchronizers, so the reset pins act directly. Capture has the function of
+func, with the lane clock gates open and the reset synchronizers bypassed. The
+chain lengths of the SO6 layout, from the floorplan and scan check, are listed
+below.
 
 ============  ============  ==========  ==================
 Chains        Clock         Flops       Output

@@ -209,11 +209,12 @@ the port register.
 -------------------------
 
 Descriptors leave the descriptor queue in the order they arrived. The queue
-holds 32 descriptors, and ``fr_ready`` can fall before it is full. A
-descriptor whose degree is 0 produces no line request and no list entry, and
-is counted in ``ZERO_DEGREE`` when it reaches the head of the queue, whether or
-not a lane is enabled. The list of a descriptor must end below edge offset
-2\ :sup:`40` (``fr_offset + fr_degree`` at most 2\ :sup:`40`).
+holds 33 descriptors, 32 in its register files and one at its head, and
+``fr_ready`` can fall before it is full. A descriptor whose degree is 0
+produces no line request and no list entry, and is counted in ``ZERO_DEGREE``
+when it reaches the head of the queue, whether or not a lane is enabled. The
+list of a descriptor must end below edge offset 2\ :sup:`40`
+(``fr_offset + fr_degree`` at most 2\ :sup:`40`).
 
 A list covers lines ``fr_offset >> 3`` to ``(fr_offset + fr_degree - 1) >> 3``
 and is fetched as one AXI4 read of one beat a line. Each list starts on a new
@@ -224,10 +225,10 @@ line end at slot ``(fr_offset + fr_degree - 1) & 7``.
 A descriptor goes to a lane when the lane is enabled, holds no other list
 being requested, has at least its credit threshold of free lines and has room
 for an entry in its list queue of 32. Lanes are tried in round-robin order
-starting after the lane that took the previous list. When no lane qualifies
-the descriptor waits at the head of the queue. The list entry (vertex ID and
-first valid slot) is pushed into the lane's list queue when the list is
-assigned.
+starting after the lane that took the previous list. After a core reset the
+search starts at lane 0. When no lane qualifies the descriptor waits at the
+head of the queue. The list entry (vertex ID and first valid slot) is pushed
+into the lane's list queue when the list is assigned.
 
 Line requests of different lanes are interleaved, one a cycle, in round-robin
 order over the lanes that have lines left to request. A lane with no free line
@@ -277,6 +278,8 @@ it in cycle 1. Otherwise it returns the null edge and is counted in
 ``WINDOW_MISSES`` of its lane. A null edge that lies inside the window (a slot
 outside a list, or an error line) is returned as data and is not counted.
 Without a fill on the lane, the data is at ``lane_rdata`` no later than cycle 5.
+Once it has risen after a reset, ``lane_rd_ready`` is low only while reads
+delayed by fills wait in the lane.
 
 A shrink releases ``lane_shrink_lines`` lines from the read base. It is clamped
 to the visible lines when it is accepted, which is ``lane_visible_lines`` as
@@ -306,10 +309,10 @@ Read or shrink on a disabled lane              Served as on an enabled lane
 The list port of a lane shows the oldest entry of its list queue. An entry is
 popped by a transfer on ``lane_list_valid`` and ``lane_list_ready``.
 ``lane_list_valid`` is low in cycles 1 and 2 after the transfer, and the next
-entry appears in cycle 3 or later, so a lane takes at most one pop every three
-cycles. The edge processor finds the first valid edge of a list at slot
-``lane_list_slot`` of the list's first line and the last at the record whose
-end-of-list flag is set.
+entry appears in cycle 3 when the queue holds one, so a lane takes at most one
+pop every three cycles. The edge processor finds the first valid edge of a
+list at slot ``lane_list_slot`` of the list's first line and the last at the
+record whose end-of-list flag is set.
 
 4.5 Lane enable
 ---------------
@@ -363,22 +366,36 @@ most eight lanes.
 ``CREDIT_THRESHOLD[l]`` stores the smaller of 256 and the 32-bit value formed
 from the written bytes and the register's present value, so 511 stores 256.
 
-The rules of the register slave are listed below.
+The rules of the register slave are listed below. Cycles here are
+``axil_clk`` cycles, and the readies rise only outside resets.
 
-===========================================  =================================================================
+===========================================  ==========================================================================================
 Case                                         Outcome
-===========================================  =================================================================
-AW before W, W before AW, or both together   Each is taken when it arrives; the write is made when both are held, then B is given
-Several writes or reads                      One write and one read are in progress at a time; the next AW and W are taken after the B transfer, the next AR after the R transfer
+===========================================  ==========================================================================================
+AW before W, W before AW, or both together   Each is taken when it arrives; the register is written at the ``axil_clk`` edge after the one that takes the later of AW and W, the edge that raises BVALID
+Several writes or reads                      One write and one read are in progress at a time; AWREADY and WREADY rise in the cycle after the B transfer and ARREADY in the cycle after the R transfer, and RVALID rises at the ``axil_clk`` edge after the AR transfer
 Write and read of one register together      A read whose AR is taken at or before the edge that takes the later of AW and W returns the value before the write, and a later read returns the new value, even before B
 Write to an unmapped or read-only address    Ignored, with the response of section 5.1
 Read of an unmapped address                  Returns 0, with the response of section 5.1
-Counter read as it counts                    Either the value before or after the count (order free)
-===========================================  =================================================================
+Counter read as it counts                    The value after the count if the count shows in the ``clk`` cycle that ends at the sampling edge (below), otherwise the value before it
+===========================================  ==========================================================================================
 
 A write takes effect in the ``clk`` domain before its B response is given. The
 counters are read from the ``clk`` domain on the ``axil_clk`` edge after the
-AR transfer, with no synchronizer.
+AR transfer, with no synchronizer, which samples them as they stand in the
+``clk`` cycle that ends at that edge. Counted in ``clk`` cycles from the port
+event that causes it (cycle 0), each counter shows a count from the cycle
+below.
+
+=======================  ===========================================================  =================================================
+Counter                  Event, cycle 0                                               Shows it
+=======================  ===========================================================  =================================================
+``DROPPED_BEATS``        R transfer of the beat                                       From cycle 4
+``ERROR_LINES[l]``       R transfer of the beat                                       From cycle 6
+``WINDOW_MISSES[l]``     ``lane_rdata_valid`` pulse of the read                       From cycle 2
+``ZERO_DEGREE``          The descriptor leaves the head of the queue                  From cycle 3
+``TAGS_IN_USE``          First cycle in which ``m_axi_arvalid`` shows the tag         From cycle 1 to cycle 1 after the tag's R transfer
+=======================  ===========================================================  =================================================
 
 5.1 Responses
 -------------

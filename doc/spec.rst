@@ -131,9 +131,10 @@ added to or removed from the design to move these counts.
 
 Descriptors of 92 bits (vertex ID 31, edge offset 40, degree 21) enter on a
 valid/ready handshake and are written into the descriptor queue. The queue
-holds 32 descriptors in two 32 x 46 register files side by side, and
-descriptors leave it in order. ``fr_ready`` is registered, so it falls while
-the queue still has room for the descriptors that can arrive in the meantime.
+holds 33 descriptors, 32 in two 32 x 46 register files side by side and one at
+its head, their output register, and descriptors leave it in order.
+``fr_ready`` is registered, so it falls while the queue still has room for the
+descriptors that can arrive in the meantime.
 
 A descriptor of degree 0 is removed from the head of the queue and counted in
 ``ZERO_DEGREE``. It produces no line request and no list entry, and it does not
@@ -299,7 +300,8 @@ Without contention, an edge must be valid at the lane port by cycle 5
 (``read_latency_cycles`` at most 5), and a filled line at the head must be
 counted in ``lane_visible_lines`` by cycle 6 (``fill_latency_cycles`` at most
 6). The sustained rate of every lane must reach 880 edges per 1,000 cycles
-(``lane_edges_per_kcycle``, lowest lane, in the workload run).
+(``lane_edges_per_kcycle``, lowest lane) with lists of whole lines, every ring
+full and a read offered in every cycle.
 
 The tag RAM read cycle holds only the RAM and a register, because a RAM read,
 lane decode and a die-wide fan-out in one cycle come to about 770 ps at RVT
@@ -409,14 +411,15 @@ empty window, so it returns the null edge and is counted.
 7. Modes
 ========
 
-The block has two modes, listed below.
+The block has three modes, listed below.
 
-=====  ===========  =============  =====================  ================================
-Mode   ``scan_en``  ``test_mode``  Clocks                 Use
-=====  ===========  =============  =====================  ================================
-func   0            0              ``clk``, ``axil_clk``  Normal operation
-shift  1            1              ``scan_clk``           Scan shift through the 16 chains
-=====  ===========  =============  =====================  ================================
+=======  ===========  =============  =====================  ==================================================================================================
+Mode     ``scan_en``  ``test_mode``  Clocks                 Use
+=======  ===========  =============  =====================  ==================================================================================================
+func     0            0              ``clk``, ``axil_clk``  Normal operation
+shift    1            1              ``scan_clk``           Scan shift through the 16 chains
+capture  0            1              ``clk``, ``axil_clk``  The function of func, with the lane clock gates open and the reset synchronizers bypassed (section 6.3)
+=======  ===========  =============  =====================  ==================================================================================================
 
 In shift mode both clock pins carry ``scan_clk``, every flip-flop shifts, the
 lane clock gates are held open through their test enable and the reset
@@ -681,9 +684,9 @@ view, so every figure that rests on them is an estimate.
 
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The AXI4
 fields that the protocol fixes (``m_axi_arlen``, ``m_axi_arsize``,
-``m_axi_arburst``, ``s_axil_bresp``, ``s_axil_rresp``) and the low six bits of
-``m_axi_araddr`` are constant outputs, and ``m_axi_rlast`` is an unread input
-because every burst has one beat.
+``m_axi_arburst``, ``s_axil_bresp[0]``, ``s_axil_rresp[0]``) and the low six
+bits of ``m_axi_araddr`` are constant outputs, and ``m_axi_rlast`` is an
+unread input because every burst has one beat.
 
 
 14. Protocol model
