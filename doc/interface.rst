@@ -393,7 +393,8 @@ Counter                  Event, cycle 0                                         
 ``DROPPED_BEATS``        R transfer of the beat                                       From cycle 4
 ``ERROR_LINES[l]``       R transfer of the beat                                       From cycle 6
 ``WINDOW_MISSES[l]``     ``lane_rdata_valid`` pulse of the read                       From cycle 2
-``ZERO_DEGREE``          The descriptor leaves the head of the queue                  From cycle 3
+``ZERO_DEGREE``          The descriptor leaves the head of the queue (cycle 3 after   From cycle 3
+                         its frontier transfer when no descriptor is ahead of it)
 ``TAGS_IN_USE``          First cycle in which ``m_axi_arvalid`` shows the tag         From cycle 1 to cycle 1 after the tag's R transfer
 =======================  ===========================================================  =================================================
 
