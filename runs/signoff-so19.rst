@@ -177,7 +177,8 @@ commit 115d663 passed 38 of 38 in 39.1 minutes, commit 70dca49 38 of 38 in
 38.7 minutes, and the release commit 259d3e6 38 of 38 in 38.5 minutes, each
 beside a release build or ``make signoff-2.1``. Commit d39be92, whose changes
 after 259d3e6 are a report option and documents, passed 38 of 38 in 54.6
-minutes, alone on the machine.
+minutes, alone on the machine, and commit 75f3a08 (documents only after
+d39be92) 38 of 38 in 53.7 minutes, alone on the machine.
 
 8. Not run or not closed
 ========================
